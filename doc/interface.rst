@@ -1,0 +1,266 @@
+===================
+Brading-CPM interface
+===================
+
+This document gives what is seen at the ports and registers of ``cpm_top`` and at the
+pins of ``cpm_channel``, fully enough to verify the block from. The function behind the
+samples is defined in the block specification (doc/specification.rst). ``LANES`` is 4.
+
+Ports of cpm_top
+================
+
+===================  ====  ==================  ========  ================================
+Port                 Dir   Width               Clock     Edge
+===================  ====  ==================  ========  ================================
+clk                  in    1                   clock     southwest corner
+rst_n                in    1                   async     south
+cfg_awvalid          in    1                   clk_cfg   south
+cfg_awready          out   1                   clk_cfg   south
+cfg_awaddr           in    16                  clk_cfg   south
+cfg_wvalid           in    1                   clk_cfg   south
+cfg_wready           out   1                   clk_cfg   south
+cfg_wdata            in    32                  clk_cfg   south
+cfg_wstrb            in    4                   clk_cfg   south
+cfg_bvalid           out   1                   clk_cfg   south
+cfg_bready           in    1                   clk_cfg   south
+cfg_bresp            out   2                   clk_cfg   south
+cfg_arvalid          in    1                   clk_cfg   south
+cfg_arready          out   1                   clk_cfg   south
+cfg_araddr           in    16                  clk_cfg   south
+cfg_rvalid           out   1                   clk_cfg   south
+cfg_rready           in    1                   clk_cfg   south
+cfg_rdata            out   32                  clk_cfg   south
+cfg_rresp            out   2                   clk_cfg   south
+cfg_irq              out   1                   clk_cfg   south
+clk_cfg_phase        out   1                   clk       south
+trig_in              in    1                   clk       south
+rail_mod_en          out   1                   clk       south
+rail_mod_pgood       in    1                   async     south
+dac_i                out   4 x LANES x 14      clk       east, grouped by channel
+dac_q                out   4 x LANES x 14      clk       east, grouped by channel
+dac_valid            out   4                   clk       east
+dac_marker           out   4 x LANES           clk       east
+scan_en              in    1                   static    south
+scan_mode            in    1                   static    south
+scan_in              in    20                  clk       south
+scan_out             out   20                  clk       south
+===================  ====  ==================  ========  ================================
+
+The sample of channel ``c``, lane ``k`` is ``dac_i[(c*LANES+k)*14 +: 14]`` and
+``dac_q[(c*LANES+k)*14 +: 14]``, with its marker at ``dac_marker[c*LANES+k]``. Lane 0
+holds the earliest sample of a group. ``dac_valid[c]`` qualifies all lanes of channel
+``c``. All ``dac_*`` bits are zero while ``dac_valid[c]`` is low.
+
+The control port is timed to clk_cfg, whose rising edges are the clk rising edges that end
+a cycle in which ``clk_cfg_phase`` is high. The host drives ``cfg_*`` inputs from those
+edges and samples ``cfg_*`` outputs at them. ``scan_in[3:0]`` and ``scan_out[3:0]`` are the
+top's own chains, and ``scan_in[4c+7:4c+4]`` and ``scan_out[4c+7:4c+4]`` are those of
+partition ``c``. Until scan insertion the scan outputs are driven low.
+
+Pins of cpm_channel
+===================
+
+All signal pins lie on the east edge within the logic band. Every pin between a partition
+and the top is registered on both sides, except the static settings.
+
+==============  ====  ===========  ==================================================
+Pin             Dir   Width        Meaning
+==============  ====  ===========  ==================================================
+clk             in    1            gated clk from the top's clock unit
+srst            in    1            synchronous reset, high active
+set_step        in    32           step
+set_index       in    6            index m
+set_inc_shift   in    4            inc_shift
+set_gain        in    3            gain
+set_pulse_len   in    2            pulse length minus one
+set_bound1      in    32           B[1]
+set_bound2      in    32           B[2]
+set_bound3      in    32           B[3]
+sym_run         in    1            high while the channel runs
+sym_req         out   2            symbols needed by this cycle's group (0, 1 or 2)
+sym_data        in    8            symbols answering ``sym_req`` of four cycles before
+tbl_we          in    1            pulse-table write, one cycle per write
+tbl_addr        in    8            table phase t
+tbl_hi          in    1            0 writes taps 0 and 1, 1 writes taps 2 and 3
+tbl_data        in    32           lower tap in bits 15:0, upper tap in bits 31:16
+bist_start      in    1            one-cycle pulse that starts March C-
+bist_done       out   1            high from the end of a BIST run to the next start
+bist_fail       out   1            high with bist_done if any lane SRAM failed
+smp_i           out   LANES x 14   I of lane k in bits ``k*14 +: 14``
+smp_q           out   LANES x 14   Q of lane k in bits ``k*14 +: 14``
+smp_valid       out   1            the group is valid
+smp_marker      out   LANES        marker of lane k
+scan_en         in    1            scan enable
+scan_mode       in    1            test mode
+scan_in         in    4            chain inputs
+scan_out        out   4            chain outputs
+VDD, VSS        --    --           supplies (TopMetal1)
+==============  ====  ===========  ==================================================
+
+Each symbol in ``sym_data`` is ``{marker, valid, code[1:0]}``. The first (earlier) symbol
+is in bits 3:0 and the second in bits 7:4. A slot beyond the requested count is zero.
+
+While ``sym_run`` is low the partition requests nothing, reads no lane SRAM and drives
+every ``smp_*`` pin low. When ``sym_run`` rises (cycle r), the partition restarts its
+symbol timing with an idle window, ``theta = 0`` and a zero running phase, requests group
+0 in cycle r+2 and presents group g in cycle r+18+g. ``smp_valid`` in cycle t equals
+``sym_run`` in cycle t-18.
+
+A table write sets ``G[tbl_addr][0..1]`` or ``G[tbl_addr][2..3]`` in every lane's SRAM with
+one write, whose bit mask selects the 32-bit half. The top issues table writes and
+``bist_start`` only while ``sym_run`` is low, so the single-port lane SRAMs never see a
+read and a write together.
+
+``srst`` clears every flop of the partition, so that ``sym_req``, ``smp_*`` and
+``bist_done`` are low from the first clock edge at which it is high. SRAM contents are not
+cleared.
+
+Register map
+============
+
+The control port is an AXI4-Lite slave with a 16-bit address and 32-bit data. Address
+bits 1:0 are ignored. Global registers lie at 0x0000 to 0x001C. Channel ``c`` (0 to 3)
+lies at base ``0x1000 x (c+1)``.
+
+Global registers
+----------------
+
+=======  ===========  ======  ======  ==================================================
+Offset   Name         Access  Reset   Fields
+=======  ===========  ======  ======  ==================================================
+0x0000   ID           RO      note 1  0x4350_4D00 + LANES
+0x0004   PWR_CTRL     RW      0       bit 0 ON (the requested state), bit 1 CHAN_RESET
+                                      (write 1 to start, reads 0)
+0x0008   PWR_STATUS   RO      0       bits 2:0 state, bit 4 synchronized power-good,
+                                      bit 5 rail_mod_en, bit 6 clamps closed
+0x000C   PWR_TIMEOUT  RW      0x0FFF  bits 15:0; each wait of the power sequence times
+                                      out after (value + 1) x 256 cycles of clk
+0x0010   IRQ_STATUS   W1C     0       bit 0 PGOOD_TIMEOUT, bit 1 PGOOD_LOST, bit 2
+                                      BIST_DONE, bits 7:4 DONE of channel 3 to 0
+0x0014   IRQ_ENABLE   RW      0       bits 7:0, as IRQ_STATUS
+0x0018   BIST_CTRL    W       --      bit 0 START; reads 0
+0x001C   BIST_STATUS  RO      0       bit 0 running, bit 1 done, bits 11:8 lane SRAMs of
+                                      channel 3 to 0 failed, bits 15:12 playback SRAM
+                                      of channel 3 to 0 failed
+=======  ===========  ======  ======  ==================================================
+
+Note 1: ID reads 0x4350_4D04 with four lanes.
+
+``cfg_irq`` is high while any bit is set in both IRQ_STATUS and IRQ_ENABLE.
+
+Channel registers
+-----------------
+
+=============  ===========  ======  ======  =================================================
+Offset         Name         Access  Reset   Fields
+=============  ===========  ======  ======  =================================================
+0x000          CTRL         W       --      bit 0 ARM, bit 1 STOP; reads 0
+0x004          STATUS       RO      0       bit 0 armed, bit 1 running, bit 2 busy, bit 3
+                                            done (last burst ended on its own)
+0x008          MODE         RW      0       bit 0 TRIGGER (0 starts at ARM, 1 at trig_in)
+0x010          STEP         RW      0       step
+0x014          INDEX        RW      0       bits 5:0 m
+0x018          INC_SHIFT    RW      0       bits 3:0
+0x01C          GAIN         RW      0       bits 2:0
+0x020          PULSE_LEN    RW      0       bits 1:0, length minus one
+0x024          BOUND1       RW      0       B[1]
+0x028          BOUND2       RW      0       B[2]
+0x02C          BOUND3       RW      0       B[3]
+0x030          SEQ_START    RW      0       bits 11:0, first playback address
+0x034          SEQ_LENGTH   RW      0       bits 11:0, symbols per pass minus one
+0x038          SEQ_LOOPS    RW      0       bits 15:0, passes; 0 plays without end
+0x03C          MARKER0      RW      0       bit 31 enable, bits 11:0 playback address
+0x040          MARKER1      RW      0       as MARKER0
+0x400 - 0x7FC  PLAYBACK     RW      --      word w at 0x400 + 4w; symbol i of the word (address
+                                            16w + i) in bits 2i+1:2i
+0x800 - 0xFFC  PULSE        W       --      entry t at 0x800 + 8t: taps 0 (bits 15:0) and 1
+                                            (bits 31:16); at 0x804 + 8t: taps 2 and 3; reads 0
+=============  ===========  ======  ======  =================================================
+
+Unwritten register bits read 0. Reserved offsets, and every address outside the global
+registers and the four channel windows, answer DECERR. Read-only and write-only fields
+ignore the other direction, except as listed under errors.
+
+Responses and errors
+--------------------
+
+Every access answers OKAY (0b00) unless one of these rows applies. An access that ends in
+an error has no effect.
+
+=====================================================================  ========
+Access                                                                 Response
+=====================================================================  ========
+any address outside the map                                            DECERR
+a write with ``cfg_wstrb`` other than 0b1111                           SLVERR
+a write to ID, PWR_STATUS, STATUS or BIST_STATUS                       SLVERR
+a write to MODE, a setting, SEQ_*, MARKER*, PLAYBACK or PULSE of a     SLVERR
+busy channel
+any access to PULSE while the power state is not ON (the partition    SLVERR
+is off or in reset)
+ARM while the channel is busy, the power state is not ON, or STEP is  SLVERR
+outside ``2^16`` to ``2^31``
+BIST START while BIST runs, a channel is busy, or the state is not ON  SLVERR
+CHAN_RESET while the power state is not ON                             SLVERR
+=====================================================================  ========
+
+A channel is busy from an accepted ARM until 20 cycles after its ``sym_run`` falls, and
+every channel is busy while BIST runs.
+
+Ordering
+--------
+
+The slave takes one access at a time. When a read and a write are both presented in the
+same cycle, the write is taken first. ``cfg_awready`` and ``cfg_wready`` rise together once
+both the address and the data of a write are present. A write is answered (``cfg_bvalid``)
+only after it has taken effect at its destination, the lane SRAMs of the partition
+included, and an ARM is answered only after the start word is held. A later access, such
+as an ARM after a pulse-table write, therefore always sees the earlier one.
+
+A host access to the playback memory that meets a sequencer read in the same cycle waits
+for the next cycle without a sequencer read. The sequencer reads in at most two
+consecutive cycles, so the wait is bounded. Host reads of a busy channel's playback memory
+are allowed, and host writes are refused (see errors), so the words that the sequencer
+holds always equal the memory.
+
+Settings are written only while a channel is not busy. They take effect at the next start
+and stay constant for the whole burst.
+
+``trig_in`` is registered and acts on its rising edge. It starts every channel that is
+armed in trigger mode, in the same cycle. It is ignored by channels that are not armed,
+that are armed in immediate mode or that already run. No channel can be armed outside the
+ON state, so ``trig_in`` has no effect in standby and during the On sequence.
+
+CTRL.STOP ends the burst of a channel that runs, disarms an armed channel, and has no
+effect on an idle one. ARM and STOP in one write act as STOP.
+
+Resets
+------
+
+=============  =================================================================================
+Reset          Effect
+=============  =================================================================================
+rst_n          Asserted asynchronously, released through a synchronizer in each clock. Resets
+               every register of the top to its reset value, the power state to OFF (rail
+               off, clamps closed, partition clocks stopped, inputs gated low), every channel
+               to idle and the slave to idle. ``rail_mod_en`` falls as rst_n is asserted. The
+               SRAM contents are kept. The partitions are not reset by it, but are held
+               unpowered until the next On sequence resets them.
+srst           Resets every flop of the partitions, and nothing in the top. It is asserted in
+               the On sequence and by CHAN_RESET.
+=============  =================================================================================
+
+No port accepts a transfer while the logic behind it is in reset. While rst_n is low, and
+until the clk_cfg domain has left reset, ``cfg_awready``, ``cfg_wready``, ``cfg_arready``,
+``cfg_bvalid`` and ``cfg_rvalid`` are low. An access presented in the first cycle after
+rst_n rises is accepted once the slave has left reset, within four clk_cfg cycles. A
+pulse-table access or ARM during a partition reset (state RESET) answers SLVERR.
+
+rail_mod_pgood
+--------------
+
+``rail_mod_pgood`` is read only through its synchronizer. A power-good that never comes
+ends the RAMP state with PGOOD_TIMEOUT after the time-out, with ``rail_mod_en`` low again.
+A power-good that stays high after an Off holds the next On in WAIT_LOW, and ends it with
+PGOOD_TIMEOUT if it does not fall in time. A power-good that falls in RESET or ON clears
+``dac_valid`` and zeroes every ``dac_*`` bit within four cycles of the pin falling, sets
+PGOOD_LOST and ends in OFF.

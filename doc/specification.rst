@@ -1,0 +1,462 @@
+=============================
+Brading-CPM block specification
+=============================
+
+Brading-CPM generates the baseband I/Q samples of four independent continuous-phase
+modulated (CPM) channels for the DAC interface of a vector signal generator. Each channel
+plays quaternary symbols from its own playback memory, shapes them with a programmable
+frequency pulse, integrates the frequency into a 32-bit phase word and converts the phase
+to 14-bit I and Q. Each channel has ``LANES`` = 4 lanes, and every lane computes one sample
+in each cycle of the 140 MHz clock, so a channel delivers 560 MS/s. The sample rate is
+``LANES`` x 140 MS/s for any accepted lane count (3 or 4).
+
+The block is built on IHP SG13G2 in two levels. The channel partition ``cpm_channel`` is
+hardened once and placed four times (``u_chan0`` to ``u_chan3``) on the switched rail
+VDD_MOD. The top level ``cpm_top`` holds the control port, the playback memories and
+sequencers, the pulse-table load path, the power-state controller, the isolation clamps
+and the output port registers, all on the always-on rail VDD_AON. Ports and registers are
+specified in the interface specification (doc/interface.rst).
+
+Number formats
+==============
+
+Phases are unsigned 32-bit fractions of a cycle (``2^32`` is one full cycle), and every
+phase sum is taken modulo ``2^32``. Sample values are two's complement.
+
+Symbols
+-------
+
+A symbol is a 2-bit code ``a`` with a weight ``w(a) = 2a - 3``:
+
+====  ======
+code  weight
+====  ======
+0     -3
+1     -1
+2     +1
+3     +3
+====  ======
+
+Inside the channel a symbol also carries a valid flag and a marker flag. A symbol with the
+valid flag low (an idle symbol) has weight 0. Before the first symbol of a burst, every
+position of the symbol window holds an idle symbol.
+
+Settings
+--------
+
+Each channel has these settings. They are static while the channel is busy.
+
+=============  ======  ==========================================================
+Setting        Bits    Meaning
+=============  ======  ==========================================================
+step           32      ``round(2^32 / ratio)``, ratio = samples per symbol, from
+                       ``2^16`` (ratio 65,536) to ``2^31`` (ratio 2)
+index m        6       modulation index ``h = m / 32``
+inc_shift      4       left shift of the pulse-filter sum, 0 to 15
+gain           3       right shift of the synthesizer output, 0 to 7
+pulse_len      2       pulse length ``L`` in symbols, minus one (L = 1 to 4)
+B[1..3]        3 x 32  boundary values ``h q(jT)`` as phases, for j = 1, 2, 3
+=============  ======  ==========================================================
+
+Pulse table
+-----------
+
+Each channel has a pulse table ``G`` of 256 phases by four taps. Each tap is a 16-bit
+signed integer. Entry ``G[t][j]`` is the phase advance, in units of ``2^inc_shift``, that
+symbol ``a[n-j]`` contributes over the sample interval that ends at fractional symbol
+time ``t/256``, clipped at the symbol boundary. For a frequency pulse ``g`` of length
+``LT`` with phase pulse ``q(t)`` (``q(LT) = 1/2``), a sample interval ``delta = step /
+2^32`` in symbols, and ``tau = t / 256``:
+
+.. math::
+
+   G[t][j] = \mathrm{round}\left(2^{32 - inc\_shift}\, h
+             \left(q((j+\tau)T) - q(\max(j+\tau-\delta,\ j)\,T)\right)\right)
+
+for ``j < L``, and 0 otherwise. The table is pre-scaled by the host for ``h`` and for the
+sample rate, and the channel treats it as data. Rounding of the table never accumulates,
+because the phase is replaced by the exact boundary phase at every symbol boundary.
+
+Channel function
+================
+
+The function is defined per sample. Samples of a burst are numbered ``s = 0, 1, 2, ...``
+from the start of the burst. Sample ``s`` is computed by lane ``s mod LANES`` in group
+``floor(s / LANES)``, and one group is computed in every clock cycle.
+
+Symbol timing
+-------------
+
+Sample ``s`` lies at the 64-bit position ``P_s = s x step``. Its symbol index is ``n_s =
+floor(P_s / 2^32)`` and its fractional symbol time is ``tau_s = P_s mod 2^32``. Sample
+``s`` is a boundary sample when ``s = 0`` or ``n_s > n_(s-1)``. Because step is at most
+``2^31``, every symbol has exactly one boundary sample, a lane sees at most one boundary,
+and a group holds at most two.
+
+In hardware a 32-bit accumulator starts each burst at ``-step`` (modulo ``2^32``) and
+advances by ``LANES x step`` in every cycle. Lane ``k`` of a group samples at ``acc + (k+1)
+x step``, and a carry out of bit 31 between lanes marks a boundary. The first sample of a
+burst is therefore the boundary sample of symbol 0, at ``tau = 0``.
+
+Pulse filter
+------------
+
+The table address of sample ``s`` is ``tau_s[31:24]``. The frequency term is
+
+.. math::
+
+   f_s = \left(\sum_{j=0}^{3} e_j\, w(a[n_s - j])\, G[\tau_s[31:24]][j]\right)
+         \ll inc\_shift \pmod{2^{32}}
+
+with ``e_j = 1`` for ``j < L`` and 0 otherwise. The sum is exact (at most 20 bits signed)
+before the shift.
+
+Phase
+-----
+
+The exact phase state is held modulo one cycle. Each symbol that has left the four-symbol
+window adds ``m x w x 2^26`` (that is, ``h/2`` cycles per unit weight):
+
+.. math::
+
+   \theta_n = \sum_{i \le n-4} m\, w(a[i])\, 2^{26} \pmod{2^{32}}
+
+The boundary phase of symbol ``n`` is
+
+.. math::
+
+   R_n = \theta_n + \sum_{j=1}^{3} w(a[n-j])\, B'_j \pmod{2^{32}}
+
+with ``B'_j = B[j]`` for ``j < L`` and ``B'_j = m x 2^26`` for ``j >= L``. The channel
+substitutes the exact half-index value beyond the pulse length, so a short pulse stays
+exact whatever the host writes to the unused boundary registers.
+
+The phase of sample ``s`` is the boundary phase of its symbol plus the frequency terms of
+every sample of that symbol so far:
+
+.. math::
+
+   \varphi_s = R_{n_s} + \sum_{s' = s_0(n_s)}^{s} f_{s'} \pmod{2^{32}}
+
+where ``s_0(n)`` is the boundary sample of symbol ``n``. Every burst starts with
+``theta_0 = 0`` and an idle window, so ``phi_0 = f_0``.
+
+In hardware the lane phases are prefix sums of ``f`` from a base, which is the running
+phase of the previous group or the boundary phase of the last boundary at or before the
+lane. A group can hold two boundaries, so both ``R_n`` and ``R_(n+1)`` are formed in every
+cycle outside the one-cycle loop. The loop register holds the last lane's phase and
+updates as ``boundary ? R_last + S_after : phase + S_all``, with both partial sums formed a
+cycle earlier.
+
+Sine and cosine synthesizer
+---------------------------
+
+The synthesizer follows the quarter-wave folding and first-order correction of
+Al-Ibrahim, *Extremely high frequency resolution and low harmonic distortion digital
+look-up-table sinusoidal oscillators*, section 3. The phase word is split into
+
+=========  ====================  =====================================
+Field      Bits                  Use
+=========  ====================  =====================================
+quadrant   ``phi[31:30]``        folding
+coarse i   ``phi[29:23]``        coarse table address
+fine u     ``phi[22:16]``        correction
+=========  ====================  =====================================
+
+and ``phi[15:0]`` is not used. The coarse table holds the sine and cosine at the midpoints
+of the 128 segments of the quarter wave, as 15-bit unsigned values:
+
+.. math::
+
+   S_i = \mathrm{round}\left(32767 \sin\frac{(2i+1)\pi}{512}\right),\quad
+   C_i = \mathrm{round}\left(32767 \cos\frac{(2i+1)\pi}{512}\right)
+
+rounded to the nearest integer (no value lies at a half). The signed fine offset from the
+segment midpoint is ``d = 2u - 127`` (odd, -127 to 127), which is ``d x pi / 2^16``
+radians. The constant ``P = 804`` stands for ``pi x 256``. With exact integer products
+and arithmetic right shifts (rounding toward minus infinity):
+
+.. math::
+
+   SA = 2^9 S_i + ((d\, C_i\, P) \gg 15),\qquad
+   CA = 2^9 C_i - ((d\, S_i\, P) \gg 15)
+
+``SA`` and ``CA`` approximate the sine and cosine of the folded angle in units of
+``2^-24``. The quadrant sets the signs:
+
+========  =========  =========
+quadrant  sine X_Q   cosine X_I
+========  =========  =========
+0         +SA        +CA
+1         +CA        -SA
+2         -SA        -CA
+3         -CA        +SA
+========  =========  =========
+
+The outputs are ``I = sat14((X_I + 2^(10+gain)) >> (11+gain))`` and ``Q =
+sat14((X_Q + 2^(10+gain)) >> (11+gain))``, where the shift is arithmetic and ``sat14``
+saturates to the range -8,192 to 8,191. At gain 0 the full-scale amplitude is 8,191.
+
+Markers and validity
+--------------------
+
+``smp_marker`` of a lane is high for the boundary sample of a symbol whose marker flag is
+set, and low otherwise. A sample is valid while the channel runs, as defined under burst
+timing below. Every sample output is zero while its valid flag is low, so nothing read
+from an unloaded pulse table reaches the pins.
+
+Bursts and sequencing
+=====================
+
+The sequencer of channel ``c`` plays the symbols at playback addresses ``start, start+1,
+..., start+length-1`` (modulo 4,096), repeated ``loops`` times, or without end for
+``loops = 0``. A symbol whose address equals an enabled marker position carries the marker
+flag, on every pass. After the last symbol of a finite burst, the sequencer answers every
+request with idle symbols.
+
+Playback memory reads
+---------------------
+
+The playback memory is a 256 x 32 single-port SRAM holding 16 symbols per word. The
+sequencer holds two words. The start word, which contains ``start``, is read when the
+channel is armed and serves every start and wrap. The current word is the last other word
+that was read. A symbol in the start word is taken from the held start word. A symbol in
+any other word is taken from the current word when the current word is that word, and
+otherwise the word is read in the cycle in which a request first needs it and becomes the
+current word. A wrap does not discard the current word. So a cycle needs at most one read,
+reads are never early, and a loop whose symbols lie in the start word and one other word
+reads nothing after its first pass. Host writes to the playback memory are refused while
+the channel is busy, so the held words always equal the memory.
+
+Burst timing
+------------
+
+A channel runs from its start until the sequencer lowers ``sym_run``. The start is the
+ARM write in immediate mode, or the first rising edge of ``trig_in`` after arming in
+trigger mode. All channels armed in trigger mode start on the same edge.
+
+The burst ends in one of three ways:
+
+* A finite burst ends on its own. Four idle symbols follow the last symbol, so that the
+  tail of a four-symbol pulse plays out. ``sym_run`` falls two cycles after the partition
+  requests the fourth idle symbol. The last valid group is then the third group after the
+  group that contains the boundary of the fourth idle symbol.
+* A STOP write ends it at once.
+* An Off request, a channel reset or a loss of power-good ends it at once (see power
+  states).
+
+The channel is busy from the accepted ARM until its last valid sample has left
+``dac_*``, which is 20 cycles after ``sym_run`` falls.
+
+Latency
+-------
+
+Cycle counts are in cycles of clk, at the pins of the level named.
+
+=======================================================  =====================================
+Path                                                     Cycles
+=======================================================  =====================================
+trig_in rising to the first valid sample on dac_*       21 (trig_in first high in cycle 0,
+                                                         sym_run high at the partitions in
+                                                         cycle 2, first valid sample on
+                                                         dac_* in cycle 21)
+sym_run rising at cpm_channel to first smp_valid         18
+sym_req at cpm_channel to the sym_data that answers it   4
+sym_req at cpm_channel to the samples of that group      16
+smp_* at cpm_channel to dac_*                            1
+playback read to the first sample that it affects        16 (limit 20, fixed)
+=======================================================  =====================================
+
+The pipeline behind the playback latency:
+
+==============================================  ======
+Stage                                           Cycles
+==============================================  ======
+playback SRAM read and data register (top)      2
+symbol select and send register (top)           1
+partition input register, window update         2
+pulse-table SRAM read and data register         2
+tap weighting, four-tap sum and shift           2
+prefix sums and phase loop                      2
+folding, coarse table, correction, gain         3
+partition output register                       1
+clamp and output port register (top)            1
+**playback read to first affected sample**      **16**
+==============================================  ======
+
+The symbol-timing unit runs ahead of the pulse filter and requests the symbols that its
+boundaries will need, so the playback read happens a fixed number of cycles before the
+first sample that the word affects. Markers travel through the same pipeline as their
+symbols and stay aligned with their samples.
+
+Power states
+============
+
+VDD_MOD feeds the four partitions and is switched off between bursts by a board load
+switch, which ``rail_mod_en`` drives. VDD_AON feeds the top, which keeps settings and
+symbols. Both rails are 1.2 V with a shared VSS. The rail's supervisor reports
+``rail_mod_pgood``, which is asynchronous and passes a two-flop synchronizer.
+
+=====  ========  =====================================================================
+Code   State     Rail, partitions and clamps
+=====  ========  =====================================================================
+0      OFF       rail off, partition clocks stopped, inputs gated low, clamps closed
+1      WAIT_LOW  as OFF, waiting for synchronized power-good to be low
+2      RAMP      ``rail_mod_en`` high, waiting for synchronized power-good
+3      RESET     rail on, inputs released, clocks running, ``srst`` high, clamps closed
+4      ON        rail on, clocks running, ``srst`` low, clamps open
+=====  ========  =====================================================================
+
+The On sequence runs from OFF when the host writes ``PWR_CTRL.ON = 1``:
+
+#. WAIT_LOW until synchronized power-good has been seen low since ``rail_mod_en`` last
+   fell. A power-good still high from an earlier On is therefore never taken for the new
+   one.
+#. RAMP: ``rail_mod_en`` rises, and the controller waits for synchronized power-good.
+#. RESET: ``srst`` is high at the partition inputs before the partition clocks start. The
+   partition inputs are released, the clocks start one cycle later, and ``srst`` is held
+   for 32 cycles of the running clock so that the whole pipeline flushes to zero.
+#. ``srst`` falls, and the clamps open two cycles later (ON).
+
+The host then reloads the pulse tables, which are lost with the rail, and arms the
+channels. Each wait has the time-out of ``PWR_TIMEOUT``. A time-out sets
+``PGOOD_TIMEOUT``, lowers ``rail_mod_en`` and returns to OFF.
+
+The Off sequence runs when the host writes ``PWR_CTRL.ON = 0`` in any other state. It
+stops and disarms every channel, closes the clamps, stops the partition clocks, gates the
+partition inputs low and lowers ``rail_mod_en``, in that order and within four cycles.
+
+Gating the partition inputs on the always-on side matters because an input driven high
+into an unpowered partition forward-biases the input protection of its cells (the antenna
+diodes of the kit among them) and back-powers VDD_MOD. Every partition input, the static
+settings, ``srst``, the clock and the scan inputs included, is therefore held low while the
+rail is off. Scan mode releases them, since scan runs with both rails on.
+
+A loss of power-good in RESET or ON stops the channels, closes the clamps and clears
+``dac_valid`` within four cycles of the pin falling, sets ``PGOOD_LOST`` and runs the rest
+of the Off sequence. The samples and symbol position from the fall on are lost, and a full
+On sequence is needed.
+
+A channel reset (``PWR_CTRL.CHAN_RESET``, in ON) stops and disarms every channel, closes
+the clamps, and runs steps 3 and 4 of the On sequence with the rail and clocks left on.
+The pulse tables are kept.
+
+Clocks and resets
+=================
+
+============  ===================================  ==========  ======================================
+Clock         Source                               Period      Loads
+============  ===================================  ==========  ======================================
+clk           port ``clk``, southwest corner       7.142 ns    everything but the control port
+clk_cfg       clock gate on clk, enabled on every  14.284 ns   AXI4-Lite slave and register banks
+              other cycle
+clk (shift)   port ``clk``                         40 ns       every flop, all clock gates held open
+============  ===================================  ==========  ======================================
+
+clk_cfg is made by a clock gate rather than a divider flop, so both clocks share one root
+and every clk_cfg edge is a clk edge. Paths between them are synchronous and timed.
+``clk_cfg_phase`` is a register on clk that is high in the cycle that ends with a clk_cfg
+rising edge.
+
+``rst_n`` is asserted asynchronously and released through a reset synchronizer in each
+clock. It resets the whole top. Each partition has its own synchronous reset ``srst`` from
+the power-state controller. ``rail_mod_pgood`` passes a two-flop synchronizer.
+
+==========  ======================================  ===========================================
+Mode        State                                   Held by case analysis
+==========  ======================================  ===========================================
+func        both rails on                           scan_en = 0, scan_mode = 0
+standby     VDD_MOD off, top live                   as func, with the clamps closed and the
+                                                    partition clocks gated off
+shift       scan shift at 25 MHz, both rails on     scan_en = 1, scan_mode = 1
+==========  ======================================  ===========================================
+
+``scan_mode`` holds every clock gate open, bypasses the reset synchronizers to ``rst_n``,
+opens the clamps and the input gating, and holds ``rail_mod_en`` high, so that shifting
+never switches the rail. ``rst_n`` must be asserted after a scan session. The partition is
+unpowered in standby, so its own standby mode times the wake-up state that ends standby:
+rail on, clock running, ``srst`` high.
+
+Test
+====
+
+Every flop is on a scan chain: four chains in each partition and four in the top, twenty
+at the block's ports, ordered by placement. A lockup latch joins a chain where it passes
+between clk and clk_cfg flops, and no chain ends on a synchronizer's first stage. Clock
+gates are ``sg13g2_slgcp_1`` cells with the test enable on ``scan_mode``.
+
+Memory BIST runs March C- on every SRAM through its built-in BIST port: the lane SRAMs of
+each partition at once, and the four playback SRAMs at once. BIST overwrites the pulse
+tables and the playback memories.
+
+Floorplan
+=========
+
+``cpm_channel`` is about 1,660 x 620 um. Two lane SRAMs (784.48 x 118.78 um each) lie along
+the north edge in orientation R0 with their pins facing south, and two along the south
+edge in MX with their pins facing north, so every SRAM faces the logic band between them.
+Each lane's pulse filter sits at its SRAM's pins, the phase accumulator in the centre and
+the synthesizers toward the east edge, where every signal pin lies within the logic band.
+Utilization, the standard-cell area at floorplan over the core less the SRAMs and their
+halos, starts at 53%. The partition routes on Metal1 to Metal5 and TopMetal1. Its power
+grid has Metal1 rails, TopMetal1 vertical straps that are its supply pins, and Metal5
+horizontal straps over the SRAMs crossing their Metal4 supply pins.
+
+``cpm_top`` is about 2,250 x 2,650 um (aspect ratio 1.18, within the limit of 1.3). The
+four partitions are stacked in a column on the west with 40 um channels between them
+(``4 x 620 + 3 x 40 = 2,600 um``). The top's logic fills a column about 520 um wide on the
+east, whose width is set by the 416.64 um playback SRAMs. At the height of each partition
+the column holds that channel's playback SRAM, sequencer and register bank, its clamps
+against the partition's east edge and its output registers against the die's east edge,
+where channel c's ``dac_*`` pins lie. The AXI4-Lite slave, the global registers and the
+power-state controller sit at the south end of the column, next to the control port on
+the south edge. The top uses every layer. Its power grid is a TopMetal2 (horizontal) and
+TopMetal1 (vertical) mesh. VDD_MOD and VSS straps drop onto the partitions' TopMetal1 pins,
+and VDD_AON serves the column. The supply taps are on TopMetal2: six VDD_MOD over the
+partitions, four VDD_AON over the column and six VSS.
+
+Clock budget
+------------
+
+A trunk on the upper metals runs from the corner port along the south channel to the
+column and up it, tapping each partition's clock pin and the top's own tree.
+
+==========================================  =========
+Segment                                     Budget
+==========================================  =========
+clk port to any partition clock pin         2.5 ns
+partition clock pin to its sinks            1.8 ns
+**insertion delay, total**                  **4.3 ns** (limit 5.1 ns)
+skew, flat over every register and SRAM     0.6 ns
+==========================================  =========
+
+At the slow corner an SRAM's clock-to-output is 5.15 to 5.4 ns of the 7.142 ns period,
+which leaves about 1 ns after the 5% derate, the 250 ps uncertainty and setup. Every DOUT
+is therefore registered by a flop placed at its pin with no logic between. The SRAM clock
+pins are balanced with the registers, with no deliberate skew, and the address and data
+inputs get hold buffers at the fast corner, where their hold time is about 0.4 ns.
+
+Port budgets
+------------
+
+Every signal between a partition and the top is registered on both sides, static settings
+aside, so each side gets 40% of the period (2.86 ns) for its part of a crossing path.
+
+Static IR drop
+--------------
+
+Static drop is linear in current, so 2% at 1.25 times the peak workload is 1.6% at the
+workload. It is split 0.8% inside a partition (fed from its pins) and 0.8% at the top (from
+the taps to the partition pins and the top's cells). The peak workload is every channel
+playing random quaternary symbols at two samples per symbol at full scale.
+
+Sizes
+-----
+
+==============  =============================================  ================
+Level           Contents                                       Planned cells
+==============  =============================================  ================
+cpm_channel     four lanes, four RM_IHPSG13_1P_256x64 SRAMs    about 17,000
+cpm_top         own logic, four RM_IHPSG13_1P_256x32 SRAMs     about 10,000
+whole block     four partitions and the top, 20 SRAMs          about 78,000
+==============  =============================================  ================
