@@ -100,16 +100,17 @@ VDD, VSS        --    --           supplies (TopMetal1)
 Each symbol in ``sym_data`` is ``{marker, valid, code[1:0]}``. The first (earlier) symbol
 is in bits 3:0 and the second in bits 7:4. A slot beyond the requested count is zero.
 
-While ``sym_run`` is low the partition requests nothing, reads no lane SRAM and drives
-every ``smp_*`` pin low. When ``sym_run`` rises (cycle r), the partition restarts its
-symbol timing with an idle window, ``theta = 0`` and a zero running phase, requests group
-0 in cycle r+2 and presents group g in cycle r+18+g. ``smp_valid`` in cycle t equals
-``sym_run`` in cycle t-18.
+When ``sym_run`` rises (cycle r), the partition restarts its symbol timing with an idle
+window, ``theta = 0`` and a zero running phase, requests group 0 in cycle r+2 and presents
+group g in cycle r+18+g. ``smp_valid`` in cycle t equals ``sym_run`` in cycle t-18. After
+``sym_run`` falls the pipeline drains, and once it has drained the partition requests
+nothing, reads no lane SRAM and drives every ``smp_*`` pin low until the next start.
 
 A table write sets ``G[tbl_addr][0..1]`` or ``G[tbl_addr][2..3]`` in every lane's SRAM with
 one write, whose bit mask selects the 32-bit half. The top issues table writes and
-``bist_start`` only while ``sym_run`` is low, so the single-port lane SRAMs never see a
-read and a write together.
+``bist_start`` only while the channel is not busy, that is from 20 cycles after
+``sym_run`` falls to the next start, so the single-port lane SRAMs never see a read and a
+write together.
 
 ``srst`` clears every flop of the partition, so that ``sym_req``, ``smp_*`` and
 ``bist_done`` are low from the first clock edge at which it is high. SRAM contents are not

@@ -171,15 +171,22 @@ of the 128 segments of the quarter wave, as 15-bit unsigned values:
    S_i = \mathrm{round}\left(32767 \sin\frac{(2i+1)\pi}{512}\right),\quad
    C_i = \mathrm{round}\left(32767 \cos\frac{(2i+1)\pi}{512}\right)
 
-rounded to the nearest integer (no value lies at a half). The signed fine offset from the
-segment midpoint is ``d = 2u - 127`` (odd, -127 to 127), which is ``d x pi / 2^16``
-radians. The constant ``P = 804`` stands for ``pi x 256``. With exact integer products
-and arithmetic right shifts (rounding toward minus infinity):
+rounded to the nearest integer (no value lies at a half). Beside them the table holds the
+correction slopes, the same values scaled by ``pi / 256`` and rounded to 9-bit unsigned
+integers (at most 402):
 
 .. math::
 
-   SA = 2^9 S_i + ((d\, C_i\, P) \gg 15),\qquad
-   CA = 2^9 C_i - ((d\, S_i\, P) \gg 15)
+   T^S_i = \mathrm{round}\left(\frac{\pi S_i}{256}\right),\quad
+   T^C_i = \mathrm{round}\left(\frac{\pi C_i}{256}\right)
+
+The signed fine offset from the segment midpoint is ``d = 2u - 127`` (odd, -127 to 127),
+which is ``d x pi / 2^16`` radians. With exact integer products:
+
+.. math::
+
+   SA = 2^9 S_i + 2\, d\, T^C_i,\qquad
+   CA = 2^9 C_i - 2\, d\, T^S_i
 
 ``SA`` and ``CA`` approximate the sine and cosine of the folded angle in units of
 ``2^-24``. The quadrant sets the signs:
@@ -195,7 +202,7 @@ quadrant  sine X_Q   cosine X_I
 
 The outputs are ``I = sat14((X_I + 2^(10+gain)) >> (11+gain))`` and ``Q =
 sat14((X_Q + 2^(10+gain)) >> (11+gain))``, where the shift is arithmetic and ``sat14``
-saturates to the range -8,192 to 8,191. At gain 0 the full-scale amplitude is 8,191.
+saturates to the range -8,192 to 8,191. At gain 0 the peak of 8,191.75 saturates to 8,191.
 
 Markers and validity
 --------------------

@@ -1,0 +1,143 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by three reviews that
+each read the whole design for one kind of failure: ordinary operation; limits, errors and
+mode changes; and budgets. A second review of the plan added cases S1 to S5. Every finding
+below was worked through a concrete case, and the plan was changed as stated. The last
+column names the test or run that covers the case. Bench runs are runs of the top-level
+testbench (``+test=NAME``).
+
+Findings
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR1
+     - At ratio 2 (step ``2^31``), h = 1/2 and a one-symbol pulse, a group holds two
+       boundaries. Lanes 1 and 2 need ``R_n`` and lane 3 and the loop need ``R_(n+1)``.
+       With one boundary phase per cycle two lanes are off by ``w x 90`` degrees in every
+       cycle of the peak workload.
+     - serious
+     - ``R_n`` and ``R_(n+1)`` are formed in every cycle outside the loop, and each lane
+       takes the base of the last boundary at or before it.
+     - bench ``pulses`` (ratio 2, pulse lengths 1 and 4, bit-exact) and ``workload``
+   * - DR2
+     - Start 8, length 16: at the wrap word 0 is never read again, so symbol 24 plays in
+       place of symbol 8. Start 0, length 17 at ratio 2: one cycle needs symbols 16 and 0,
+       two reads of a single-port SRAM.
+     - serious
+     - The sequencer holds the start word from ARM for every start and wrap, and reads any
+       other word when a request first needs it, so a cycle needs at most one read.
+     - bench ``sequencer`` (unaligned starts, lengths 1, 2, 17 and 49, markers)
+   * - DR3
+     - The On sequence reset the partitions with their clocks stopped. No flop was reset,
+       and the clamps opened on unknowns that reached the always-on dac registers.
+     - serious
+     - Clocks start with ``srst`` high and the clamps closed, ``srst`` is held 32 cycles,
+       and the clamps open after it falls. Samples are zero while not valid, and the lane
+       SRAMs are read only while running.
+     - power-cycle netlist simulation with VDD_MOD outputs forced unknown (first full
+       pass); bench ``power``
+   * - DR4
+     - A channel armed for the trigger survived standby. A trigger during standby or the On
+       sequence started it on an unloaded table, and the reload then ended with SLVERR.
+     - serious
+     - The Off sequence stops and disarms every channel, and ARM is refused outside ON, so
+       ``trig_in`` has nothing to start.
+     - bench ``power`` (``trig_in`` during standby and during the On sequence)
+   * - DR5
+     - With one register file at the south end about 680 settings wires run north past
+       channel 0's playback SRAM, which blocks Metal1 to Metal4 and leaves about 600
+       tracks.
+     - serious
+     - Each channel has its own register bank in its slice of the column, fed by one
+       registered bus of about 80 wires.
+     - global route of cpm_top without overflow (run record, first full pass)
+   * - DR6
+     - Loss of power-good isolated late, 14 to 21 ns after the pin fell, while a failing
+       partition could still drive symbol requests and samples.
+     - moderate
+     - The channels stop and ``dac_valid`` clears together with isolation, within four
+       cycles of the pin falling, and PGOOD_LOST is raised. Samples and position from the
+       fall on are lost, as the specification states.
+     - bench ``power`` (power-good dropped in mid-traffic)
+   * - DR7
+     - The register behind ``rail_mod_en`` lay on a scan chain, so shifting toggled the
+       board's load switch and collapsed VDD_MOD.
+     - moderate
+     - ``scan_mode`` holds ``rail_mod_en`` high, and ``rst_n`` is asserted after a scan
+       session.
+     - scan shift simulation, which checks ``rail_mod_en`` (first full pass)
+   * - DR8
+     - The partition had no standby mode, but sign-off asks for every mode at both levels.
+     - moderate
+     - The partition's standby mode times the wake-up state: rail on, clock running,
+       ``srst`` high.
+     - ``signoff run`` of cpm_channel in mode standby (first full pass)
+   * - DR9
+     - A deliberate 0.8 ns early SRAM clock broke the 0.6 ns skew limit and at the fast
+       corner did not cover the 0.4 ns SRAM input hold time.
+     - moderate
+     - No deliberate skew. Skew counts every register and SRAM clock pin, and hold buffers
+       on the SRAM inputs are budgeted at the fast corner.
+     - flat skew script, and hold at the fast corner in sign-off (first full pass)
+   * - DR10
+     - Three lanes give 420 MS/s against the goal of 560.
+     - moderate
+     - The rate is ``LANES x 140`` MS/s, and the goal of 560 MS/s holds for four lanes.
+     - bench ``workload`` (``channel_msps``)
+   * - DR11
+     - The partition (1,660 x 620 um) is 2.68:1, which breaks 1.3:1 if the rule applies to
+       partitions.
+     - none
+     - No change. The rule applies to the block's outline, the die of cpm_top, like the
+       edge and layer rules beside it.
+     - floorplan check on cpm_top's die
+   * - S1
+     - With VDD_MOD off, the static settings and ``srst`` still drove partition inputs high.
+       The kit's antenna cells have a diode to the cell's VDD, so each high input
+       back-powered the switched rail to about 0.5 V.
+     - serious
+     - Every partition input, the settings, ``srst``, the clock and scan included, is held
+       low on the always-on side while the rail is off, and released after power-good
+       with ``srst`` high before the clock starts.
+     - power-cycle netlist simulation (first full pass); bench ``power``
+   * - S2
+     - A two-symbol endless loop across a word boundary (start 15, length 2, ratio 2)
+       either reread word 1 in every cycle and blocked the control port, or never played
+       a host write to word 1.
+     - moderate
+     - A wrap keeps the current word, so the loop reads nothing after its first pass, and
+       host writes to a busy channel's playback memory are refused.
+     - bench ``sequencer`` (that loop with host reads of the same memory)
+   * - S3
+     - The partition had no start signal, so the symbol timing and phase at the start of a
+       burst were undefined, and two channels started by one trigger were not aligned.
+     - serious
+     - The partition input ``sym_run`` restarts the symbol timing with an idle window and
+       zero phase, and the trigger to first sample latency is fixed at 21 cycles.
+     - bench ``sequencer`` (two channels started together after different bursts)
+   * - S4
+     - A quick Off then On took the stale power-good, released the reset and opened the
+       clamps on a falling rail.
+     - serious
+     - After Off or rst_n the On sequence waits for power-good to be seen low before it
+       raises ``rail_mod_en``, with a time-out.
+     - bench ``power`` (slow supervisor)
+   * - S5
+     - Settings and table writes were refused only while running, so a table write
+       accepted while armed could meet the lane SRAM reads, and the pulse tail was exposed
+       after the last symbol.
+     - serious
+     - A channel is busy from ARM until its last sample has left, writes to a busy channel
+       answer SLVERR, and every write is answered only after it has taken effect.
+     - bench ``registers`` (writes while armed, running and in the tail)
