@@ -112,9 +112,10 @@ one write, whose bit mask selects the 32-bit half. The top issues table writes a
 ``sym_run`` falls to the next start, so the single-port lane SRAMs never see a read and a
 write together.
 
-``srst`` clears every flop of the partition, so that ``sym_req``, ``smp_*`` and
-``bist_done`` are low from the first clock edge at which it is high. SRAM contents are not
-cleared.
+``srst`` clears every flop of the partition but the lane SRAM data registers, so that
+``sym_req``, ``smp_*`` and ``bist_done`` are low from the first clock edge at which it is
+high. The data registers take DOUT with no gate between, and their contents are weighted
+by idle symbols until the next start. SRAM contents are not cleared.
 
 Register map
 ============

@@ -12,11 +12,10 @@ module cpm_chan_filter (
   genvar tap;
 
   // table data register
+  // No reset here, so that DOUT reaches the flop with no gate between: the SRAM's
+  // slow-corner clock-to-output leaves about 1 ns of the period.
   always @(posedge clk) begin
-    if (srst)
-      tap_data <= 64'd0;
-    else
-      tap_data <= table_data;
+    tap_data <= table_data;
   end
 
   // tap weighting

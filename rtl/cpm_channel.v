@@ -75,6 +75,39 @@ module cpm_channel #(
     end
   end
 
+  // settings
+  // The static settings are registered at the pins, so their paths from the top end here.
+  reg  [31:0]  setting_step;
+  reg  [5:0]   setting_index;
+  reg  [3:0]   setting_inc_shift;
+  reg  [2:0]   setting_gain;
+  reg  [1:0]   setting_pulse_len;
+  reg  [31:0]  setting_bound1;
+  reg  [31:0]  setting_bound2;
+  reg  [31:0]  setting_bound3;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      setting_step <= 32'd0;
+      setting_index <= 6'd0;
+      setting_inc_shift <= 4'd0;
+      setting_gain <= 3'd0;
+      setting_pulse_len <= 2'd0;
+      setting_bound1 <= 32'd0;
+      setting_bound2 <= 32'd0;
+      setting_bound3 <= 32'd0;
+    end else begin
+      setting_step <= set_step;
+      setting_index <= set_index;
+      setting_inc_shift <= set_inc_shift;
+      setting_gain <= set_gain;
+      setting_pulse_len <= set_pulse_len;
+      setting_bound1 <= set_bound1;
+      setting_bound2 <= set_bound2;
+      setting_bound3 <= set_bound3;
+    end
+  end
+
   // group valid by stage
   reg [16:1] run_stage;
   wire       request_first;
@@ -132,7 +165,7 @@ module cpm_channel #(
       localparam [33:0] FACTOR = factor;
 
       if ((factor & (factor - 1)) == 0) begin : g_shift
-        assign step_multiple[(factor-1)*34 +: 34] = FACTOR * {2'b00, set_step};
+        assign step_multiple[(factor-1)*34 +: 34] = FACTOR * {2'b00, setting_step};
       end else begin : g_register
         reg [33:0] multiple;
 
@@ -140,7 +173,7 @@ module cpm_channel #(
           if (reset)
             multiple <= 34'd0;
           else
-            multiple <= FACTOR * {2'b00, set_step};
+            multiple <= FACTOR * {2'b00, setting_step};
         end
         assign step_multiple[(factor-1)*34 +: 34] = multiple;
       end
@@ -151,15 +184,15 @@ module cpm_channel #(
   wire [95:0] bound;
   reg  [95:0] bound_triple;
 
-  assign bound = {set_bound3, set_bound2, set_bound1};
+  assign bound = {setting_bound3, setting_bound2, setting_bound1};
 
   always @(posedge clk) begin
     if (reset)
       bound_triple <= 96'd0;
     else begin
-      bound_triple[0 +: 32] <= set_bound1 + {set_bound1[30:0], 1'b0};
-      bound_triple[32 +: 32] <= set_bound2 + {set_bound2[30:0], 1'b0};
-      bound_triple[64 +: 32] <= set_bound3 + {set_bound3[30:0], 1'b0};
+      bound_triple[0 +: 32] <= setting_bound1 + {setting_bound1[30:0], 1'b0};
+      bound_triple[32 +: 32] <= setting_bound2 + {setting_bound2[30:0], 1'b0};
+      bound_triple[64 +: 32] <= setting_bound3 + {setting_bound3[30:0], 1'b0};
     end
   end
 
@@ -308,8 +341,8 @@ module cpm_channel #(
         .srst       (reset),
         .table_data (sram_rdata),
         .symbols    (lane_symbols[lane*12 +: 12]),
-        .pulse_len  (set_pulse_len),
-        .inc_shift  (set_inc_shift),
+        .pulse_len  (setting_pulse_len),
+        .inc_shift  (setting_inc_shift),
         .tap_data   (bist_rdata[lane*64 +: 64]),
         .frequency  (frequency[lane*32 +: 32])
       );
@@ -318,7 +351,7 @@ module cpm_channel #(
         .clk      (clk_lane),
         .srst     (reset),
         .phase    (lane_phase[lane*32 +: 32]),
-        .gain     (set_gain),
+        .gain     (setting_gain),
         .sample_i (sample_i[lane*14 +: 14]),
         .sample_q (sample_q[lane*14 +: 14])
       );
@@ -335,8 +368,8 @@ module cpm_channel #(
     .boundary_in  (window_boundary),
     .symbols_in   (phase_symbols),
     .frequency    (frequency),
-    .index        (set_index),
-    .pulse_len    (set_pulse_len),
+    .index        (setting_index),
+    .pulse_len    (setting_pulse_len),
     .bound        (bound),
     .bound_triple (bound_triple),
     .lane_phase   (lane_phase)
