@@ -133,7 +133,7 @@ Offset   Name         Access  Reset   Fields
 0x0000   ID           RO      note 1  0x4350_4D00 + LANES
 0x0004   PWR_CTRL     RW      0       bit 0 ON (the requested state), bit 1 CHAN_RESET
                                       (write 1 to start, reads 0)
-0x0008   PWR_STATUS   RO      0       bits 2:0 state, bit 4 synchronized power-good,
+0x0008   PWR_STATUS   RO      0x40    bits 2:0 state, bit 4 synchronized power-good,
                                       bit 5 rail_mod_en, bit 6 clamps closed
 0x000C   PWR_TIMEOUT  RW      0x0FFF  bits 15:0; each wait of the power sequence times
                                       out after (value + 1) x 256 cycles of clk
@@ -150,6 +150,12 @@ Note 1: ID reads 0x4350_4D04 with four lanes.
 
 ``cfg_irq`` is high while any bit is set in both IRQ_STATUS and IRQ_ENABLE.
 
+PWR_CTRL.ON acts when it is written, not as a level. Writing 1 in OFF starts the On
+sequence, and writing 0 in any other state starts the Off sequence. A time-out or a loss
+of power-good ends in OFF without a retry, and ON still reads 1 until it is written. A
+write of ON = 0 together with CHAN_RESET = 1 acts as Off. PWR_STATUS reads OFF from the
+Off request on.
+
 Channel registers
 -----------------
 
@@ -158,7 +164,8 @@ Offset         Name         Access  Reset   Fields
 =============  ===========  ======  ======  =================================================
 0x000          CTRL         W       --      bit 0 ARM, bit 1 STOP; reads 0
 0x004          STATUS       RO      0       bit 0 armed, bit 1 running, bit 2 busy, bit 3
-                                            done (last burst ended on its own)
+                                            done (set when busy ends after a burst that
+                                            ended on its own, cleared by ARM)
 0x008          MODE         RW      0       bit 0 TRIGGER (0 starts at ARM, 1 at trig_in)
 0x010          STEP         RW      0       step
 0x014          INDEX        RW      0       bits 5:0 m
@@ -212,15 +219,17 @@ Ordering
 --------
 
 The slave takes one access at a time. When a read and a write are both presented in the
-same cycle, the write is taken first. ``cfg_awready`` and ``cfg_wready`` rise together once
+same cycle, the write is taken first. A write counts as presented when either
+``cfg_awvalid`` or ``cfg_wvalid`` is high. DECERR takes precedence over SLVERR. ``cfg_awready`` and ``cfg_wready`` rise together once
 both the address and the data of a write are present. A write is answered (``cfg_bvalid``)
 only after it has taken effect at its destination, the lane SRAMs of the partition
 included, and an ARM is answered only after the start word is held. A later access, such
 as an ARM after a pulse-table write, therefore always sees the earlier one.
 
 A host access to the playback memory that meets a sequencer read in the same cycle waits
-for the next cycle without a sequencer read. The sequencer reads in at most two
-consecutive cycles, so the wait is bounded. Host reads of a busy channel's playback memory
+for the next cycle without a sequencer read that also ends on a clk_cfg edge. The
+sequencer reads in at most two consecutive cycles, so the wait is at most three cycles.
+While BIST runs, host accesses to the playback memory wait until it ends. Host reads of a busy channel's playback memory
 are allowed, and host writes are refused (see errors), so the words that the sequencer
 holds always equal the memory.
 
@@ -232,8 +241,12 @@ armed in trigger mode, in the same cycle. It is ignored by channels that are not
 that are armed in immediate mode or that already run. No channel can be armed outside the
 ON state, so ``trig_in`` has no effect in standby and during the On sequence.
 
-CTRL.STOP ends the burst of a channel that runs, disarms an armed channel, and has no
-effect on an idle one. ARM and STOP in one write act as STOP.
+CTRL.STOP ends the burst of a channel that runs, disarms an armed channel (whose busy
+ends at once), and has no effect on an idle one. ARM and STOP in one write act as STOP,
+and answer OKAY in any power state.
+
+If the power state leaves ON while BIST runs, the partitions' lane SRAMs are reported as
+failed, and the playback SRAMs finish their run.
 
 Resets
 ------
@@ -253,8 +266,10 @@ srst           Resets every flop of the partitions, and nothing in the top. It i
 
 No port accepts a transfer while the logic behind it is in reset. While rst_n is low, and
 until the clk_cfg domain has left reset, ``cfg_awready``, ``cfg_wready``, ``cfg_arready``,
-``cfg_bvalid`` and ``cfg_rvalid`` are low. An access presented in the first cycle after
-rst_n rises is accepted once the slave has left reset, within four clk_cfg cycles. A
+``cfg_bvalid`` and ``cfg_rvalid`` are low. While the clk domain is in reset, the clk_cfg
+gate is held open so that the clk_cfg reset synchronizer sees edges, and
+``clk_cfg_phase`` is high. An access presented in the first cycle after rst_n rises is
+accepted once the slave has left reset, within four clk_cfg cycles. A
 pulse-table access or ARM during a partition reset (state RESET) answers SLVERR.
 
 rail_mod_pgood
