@@ -437,9 +437,8 @@ module cpm_top #(
     .chan_scan_in       (chan_scan_in[3:0])
   );
 
-  cpm_channel #(
-    .LANES (LANES)
-  ) u_chan0 (
+  // The partition is hardened once with its own default LANES, which must equal this one.
+  cpm_channel u_chan0 (
     .clk           (chan_clk[0]),
     .srst          (chan_srst[0]),
     .set_step      (chan_set_step[31:0]),
@@ -638,9 +637,7 @@ module cpm_top #(
     .chan_scan_in       (chan_scan_in[7:4])
   );
 
-  cpm_channel #(
-    .LANES (LANES)
-  ) u_chan1 (
+  cpm_channel u_chan1 (
     .clk           (chan_clk[1]),
     .srst          (chan_srst[1]),
     .set_step      (chan_set_step[63:32]),
@@ -839,9 +836,7 @@ module cpm_top #(
     .chan_scan_in       (chan_scan_in[11:8])
   );
 
-  cpm_channel #(
-    .LANES (LANES)
-  ) u_chan2 (
+  cpm_channel u_chan2 (
     .clk           (chan_clk[2]),
     .srst          (chan_srst[2]),
     .set_step      (chan_set_step[95:64]),
@@ -1040,9 +1035,7 @@ module cpm_top #(
     .chan_scan_in       (chan_scan_in[15:12])
   );
 
-  cpm_channel #(
-    .LANES (LANES)
-  ) u_chan3 (
+  cpm_channel u_chan3 (
     .clk           (chan_clk[3]),
     .srst          (chan_srst[3]),
     .set_step      (chan_set_step[127:96]),

@@ -2,9 +2,25 @@ include = "signoff/cpm_channel.limits.toml"
 design = "designs/cpm_channel.json"
 
 [files]
-synth = "build/cpm_channel/results/1_synth.v"
-odb = "build/cpm_channel/results/6_final.odb"
-gds = "build/cpm_channel/results/6_final.gds"
+synth = "build/cpm_channel/results/ihp-sg13g2/cpm_channel/base/1_2_yosys.v"
+odb = "build/cpm_channel/results/ihp-sg13g2/cpm_channel/base/6_final.odb"
+gds = "build/cpm_channel/results/ihp-sg13g2/cpm_channel/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# the playback SRAMs of the top, which the bench builds around the partition
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cpm_channel/func.sdc"]
+
+[[mode]]
+name = "standby"
+sdc = ["constraints/cpm_channel/standby.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cpm_channel/shift.sdc"]
