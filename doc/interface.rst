@@ -139,7 +139,7 @@ Offset   Name         Access  Reset   Fields
                                       out after (value + 1) x 256 cycles of clk
 0x0010   IRQ_STATUS   W1C     0       bit 0 PGOOD_TIMEOUT, bit 1 PGOOD_LOST, bit 2
                                       BIST_DONE, bits 7:4 DONE of channel 3 to 0
-0x0014   IRQ_ENABLE   RW      0       bits 7:0, as IRQ_STATUS
+0x0014   IRQ_ENABLE   RW      0       bits 7:4 and 2:0, as IRQ_STATUS
 0x0018   BIST_CTRL    W       --      bit 0 START; reads 0
 0x001C   BIST_STATUS  RO      0       bit 0 running, bit 1 done, bits 11:8 lane SRAMs of
                                       channel 3 to 0 failed, bits 15:12 playback SRAM
@@ -242,7 +242,12 @@ that are armed in immediate mode or that already run. No channel can be armed ou
 ON state, so ``trig_in`` has no effect in standby and during the On sequence.
 
 CTRL.STOP ends the burst of a channel that runs, disarms an armed channel (whose busy
-ends at once), and has no effect on an idle one. ARM and STOP in one write act as STOP,
+ends at once), and has no effect on an idle one. ``sym_run`` falls at the first clk edge
+after the STOP reaches the sequencer. Groups requested before then stay valid, with idle
+symbols where their symbols were asked for after the STOP, so ``dac_valid`` falls within
+24 cycles of the STOP's write response. A burst ended by STOP does not set DONE. ARM in
+immediate mode starts the burst once the start word is held, and its first sample is on
+``dac_*`` within 48 cycles of the ARM's write response. ARM and STOP in one write act as STOP,
 and answer OKAY in any power state.
 
 If the power state leaves ON while BIST runs, the partitions' lane SRAMs are reported as
@@ -274,6 +279,9 @@ pulse-table access or ARM during a partition reset (state RESET) answers SLVERR.
 
 rail_mod_pgood
 --------------
+
+Each wait of the power sequence counts its time-out from the cycle in which its state is
+entered.
 
 ``rail_mod_pgood`` is read only through its synchronizer. A power-good that never comes
 ends the RAMP state with PGOOD_TIMEOUT after the time-out, with ``rail_mod_en`` low again.
