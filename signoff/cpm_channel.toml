@@ -24,3 +24,12 @@ sdc = ["constraints/cpm_channel/standby.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/cpm_channel/shift.sdc"]
+
+# partition port budgets: every pin is registered on both sides, so each side has 40% of
+# the period; the static settings take the same budget
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0

@@ -1,0 +1,51 @@
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
+
+export DESIGN_NAME = cpm_channel
+export DESIGN_NICKNAME = cpm_channel
+export PLATFORM = ihp-sg13g2
+export WORK_HOME = $(PROJECT_DIR)/build/cpm_channel
+
+# libraries and corners
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# synthesis
+export VERILOG_FILES = $(RTL_FILES)
+export SDC_FILE = $(PROJECT_DIR)/constraints/cpm_channel/func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 7142
+export ABC_AREA = 1
+export SYNTH_HIERARCHICAL = 1
+
+# floorplan
+export CPM_DIE_WIDTH = 1660
+export CPM_UTILIZATION = 53
+export CPM_SRAM_HALO = 10
+export CORE_MARGIN = 2
+export REMOVE_ABC_BUFFERS = 1
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/channel_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/record_cell_area.tcl
+export MAKE_TRACKS = $(PROJECT_DIR)/flow/scripts/tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/scripts/route_layers.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/channel_macros.tcl
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/scripts/cut_rows.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/scripts/channel_pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/channel_pins.tcl
+export IO_PLACER_H = Metal3 Metal5
+export IO_PLACER_V = Metal2
+
+# abstract
+export CPM_CLOCK_INSERTION = 1.8
+
+# routing
+export OR_SEED = 42

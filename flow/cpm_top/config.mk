@@ -1,0 +1,57 @@
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM = RM_IHPSG13_1P_256x32_c2_bm_bist
+CHANNEL_VIEWS = $(PROJECT_DIR)/build/cpm_channel/results/ihp-sg13g2/cpm_channel/base
+
+export DESIGN_NAME = cpm_top
+export DESIGN_NICKNAME = cpm_top
+export PLATFORM = ihp-sg13g2
+export WORK_HOME = $(PROJECT_DIR)/build/cpm_top
+
+# libraries and corners, with the partition's abstract as a macro
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(CHANNEL_VIEWS)/cpm_channel.lef
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(CHANNEL_VIEWS)/cpm_channel_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(CHANNEL_VIEWS)/cpm_channel_fast.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(CHANNEL_VIEWS)/cpm_channel_typ.lib
+export CORNERS = slow fast
+
+# synthesis
+export VERILOG_FILES = $(RTL_FILES)
+
+# the partition's RTL is elaborated before it is emptied, so the lane SRAM's view is read too
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+export SYNTH_BLACKBOXES = cpm_channel
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/scripts/partition_blackbox.tcl
+export SDC_FILE = $(PROJECT_DIR)/constraints/cpm_top/func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 7142
+export ABC_AREA = 1
+export SYNTH_HIERARCHICAL = 1
+
+# floorplan
+export CPM_MARGIN_X = 15
+export CPM_MARGIN_Y = 25
+export CPM_PARTITION_CHANNEL = 40
+export CPM_LOGIC_WIDTH = 520
+export CPM_SRAM_HALO = 20
+export CORE_MARGIN = 2
+export REMOVE_ABC_BUFFERS = 1
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/top_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/record_cell_area.tcl
+export MAKE_TRACKS = $(PROJECT_DIR)/flow/scripts/tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/scripts/route_layers.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal2
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/top_macros.tcl
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/scripts/top_rows.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/scripts/top_pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/scripts/top_supply_pins.tcl
+
+# placement
+export PLACE_DENSITY = 0.45
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/top_pins.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+
+# routing
+export OR_SEED = 42

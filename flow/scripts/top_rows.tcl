@@ -1,0 +1,14 @@
+# no rows under the macros or their halos
+cut_rows -halo_width_x $::env(CPM_SRAM_HALO) -halo_width_y $::env(CPM_SRAM_HALO)
+
+# the partition column and its channels are for routing only: top cells stay on VDD_AON
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set column_west 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "cpm_channel"} {
+    set column_west [expr {max($column_west, [[$inst getBBox] xMax] / double($dbu))}]
+  }
+}
+set die_height [expr {[[$block getDieArea] yMax] / double($dbu)}]
+create_blockage -region [list 0 0 [expr {$column_west + $::env(CPM_SRAM_HALO)}] $die_height]
