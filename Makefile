@@ -111,8 +111,7 @@ cpm_top-floorplan: $(TOP)/floorplan.done
 cpm_top-place: $(TOP)/place.done
 
 $(TOP)/synth.hash: $(CHANNEL)/abstract.done FORCE
-	$(call update_hash,--config flow/cpm_top/config.mk --stage synth --tools $(TOP_RTL) $(TOP_SDC) $(TOP_VIEWS) \
-	  flow/scripts/partition_blackbox.tcl)
+	$(call update_hash,--config flow/cpm_top/config.mk --stage synth --tools $(TOP_RTL) $(TOP_SDC) $(TOP_VIEWS))
 
 $(TOP)/synth.done: $(TOP)/synth.hash
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth

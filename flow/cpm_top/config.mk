@@ -22,7 +22,6 @@ export VERILOG_FILES = $(RTL_FILES)
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 export SYNTH_BLACKBOXES = cpm_channel
-export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/scripts/partition_blackbox.tcl
 export SDC_FILE = $(PROJECT_DIR)/constraints/cpm_top/func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 7142
 export ABC_AREA = 1
