@@ -64,7 +64,8 @@
   "model": "model/cpm_channel_model.sv",
   "macros": [
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
-    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "cpm_channel"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
