@@ -125,7 +125,7 @@ Findings
      - serious
      - The partition input ``sym_run`` restarts the symbol timing with an idle window and
        zero phase, and the trigger to first sample latency is fixed at 21 cycles.
-     - bench ``sequencer`` (two channels started together after different bursts)
+     - bench ``trigger`` (channels started together after different bursts)
    * - S4
      - A quick Off then On took the stale power-good, released the reset and opened the
        clamps on a falling rail.

@@ -1,6 +1,6 @@
-===================
+=====================
 Brading-CPM interface
-===================
+=====================
 
 This document gives what is seen at the ports and registers of ``cpm_top`` and at the
 pins of ``cpm_channel``, fully enough to verify the block from. The function behind the
@@ -196,21 +196,28 @@ Responses and errors
 Every access answers OKAY (0b00) unless one of these rows applies. An access that ends in
 an error has no effect.
 
-=====================================================================  ========
-Access                                                                 Response
-=====================================================================  ========
-any address outside the map                                            DECERR
-a write with ``cfg_wstrb`` other than 0b1111                           SLVERR
-a write to ID, PWR_STATUS, STATUS or BIST_STATUS                       SLVERR
-a write to MODE, a setting, SEQ_*, MARKER*, PLAYBACK or PULSE of a     SLVERR
-busy channel
-any access to PULSE while the power state is not ON (the partition    SLVERR
-is off or in reset)
-ARM while the channel is busy, the power state is not ON, or STEP is  SLVERR
-outside ``2^16`` to ``2^31``
-BIST START while BIST runs, a channel is busy, or the state is not ON  SLVERR
-CHAN_RESET while the power state is not ON                             SLVERR
-=====================================================================  ========
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Access
+     - Response
+   * - any address outside the map
+     - DECERR
+   * - a write with ``cfg_wstrb`` other than 0b1111
+     - SLVERR
+   * - a write to ID, PWR_STATUS, STATUS or BIST_STATUS
+     - SLVERR
+   * - a write to MODE, a setting, SEQ_*, MARKER*, PLAYBACK or PULSE of a busy channel
+     - SLVERR
+   * - any access to PULSE while the power state is not ON (the partition is off or in reset)
+     - SLVERR
+   * - ARM while the channel is busy, the power state is not ON, or STEP is outside ``2^16`` to ``2^31``
+     - SLVERR
+   * - BIST START while BIST runs, a channel is busy, or the state is not ON
+     - SLVERR
+   * - CHAN_RESET while the power state is not ON
+     - SLVERR
 
 A channel is busy from an accepted ARM until 20 cycles after its ``sym_run`` falls, and
 every channel is busy while BIST runs.

@@ -1,6 +1,6 @@
-=============================
+===============================
 Brading-CPM block specification
-=============================
+===============================
 
 Brading-CPM generates the baseband I/Q samples of four independent continuous-phase
 modulated (CPM) channels for the DAC interface of a vector signal generator. Each channel
@@ -106,7 +106,7 @@ The table address of sample ``s`` is ``tau_s[31:24]``. The frequency term is
 .. math::
 
    f_s = \left(\sum_{j=0}^{3} e_j\, w(a[n_s - j])\, G[\tau_s[31:24]][j]\right)
-         \ll inc\_shift \pmod{2^{32}}
+         \ll inc\_shift \bmod 2^{32}
 
 with ``e_j = 1`` for ``j < L`` and 0 otherwise. The sum is exact (at most 20 bits signed)
 before the shift.
@@ -119,13 +119,13 @@ window adds ``m x w x 2^26`` (that is, ``h/2`` cycles per unit weight):
 
 .. math::
 
-   \theta_n = \sum_{i \le n-4} m\, w(a[i])\, 2^{26} \pmod{2^{32}}
+   \theta_n = \sum_{i \le n-4} m\, w(a[i])\, 2^{26} \bmod 2^{32}
 
 The boundary phase of symbol ``n`` is
 
 .. math::
 
-   R_n = \theta_n + \sum_{j=1}^{3} w(a[n-j])\, B'_j \pmod{2^{32}}
+   R_n = \theta_n + \sum_{j=1}^{3} w(a[n-j])\, B'_j \bmod 2^{32}
 
 with ``B'_j = B[j]`` for ``j < L`` and ``B'_j = m x 2^26`` for ``j >= L``. The channel
 substitutes the exact half-index value beyond the pulse length, so a short pulse stays
@@ -136,7 +136,7 @@ every sample of that symbol so far:
 
 .. math::
 
-   \varphi_s = R_{n_s} + \sum_{s' = s_0(n_s)}^{s} f_{s'} \pmod{2^{32}}
+   \varphi_s = R_{n_s} + \sum_{s' = s_0(n_s)}^{s} f_{s'} \bmod 2^{32}
 
 where ``s_0(n)`` is the boundary sample of symbol ``n``. Every burst starts with
 ``theta_0 = 0`` and an idle window, so ``phi_0 = f_0``.
@@ -260,19 +260,24 @@ Latency
 
 Cycle counts are in cycles of clk, at the pins of the level named.
 
-=======================================================  =====================================
-Path                                                     Cycles
-=======================================================  =====================================
-trig_in rising to the first valid sample on dac_*       21 (trig_in first high in cycle 0,
-                                                         sym_run high at the partitions in
-                                                         cycle 2, first valid sample on
-                                                         dac_* in cycle 21)
-sym_run rising at cpm_channel to first smp_valid         18
-sym_req at cpm_channel to the sym_data that answers it   4
-sym_req at cpm_channel to the samples of that group      16
-smp_* at cpm_channel to dac_*                            1
-playback read to the first sample that it affects        16 (limit 20, fixed)
-=======================================================  =====================================
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Path
+     - Cycles
+   * - trig_in rising to the first valid sample on dac_*
+     - 21 (trig_in first high in cycle 0, sym_run high at the partitions in cycle 2, first valid sample on dac_* in cycle 21)
+   * - sym_run rising at cpm_channel to first smp_valid
+     - 18
+   * - sym_req at cpm_channel to the sym_data that answers it
+     - 4
+   * - sym_req at cpm_channel to the samples of that group
+     - 16
+   * - smp_* at cpm_channel to dac_*
+     - 1
+   * - playback read to the first sample that it affects
+     - 16 (limit 20, fixed)
 
 The pipeline behind the playback latency:
 

@@ -1,0 +1,22 @@
+====
+Runs
+====
+
+Every flow run that decided something is listed here, with a record of its own. Timing is
+at the slow corner (1.08 V, 125 C) in mode func, with 5% derates and 250 ps setup
+uncertainty, scan flops and clock gates in, and ideal clocks before the clock tree. WNS
+and TNS count only negative slack, so a met run shows 0 with its worst slack beside it.
+Hold, overflow and DRC are first measured after the clock tree and global routing.
+
+========  ===========  ==========  ===========  =========  =====  ========  ====  ===========  ========================
+Run       Level        Stage       Worst slack  TNS        Hold   Overflow  DRC   Cells        Standard-cell area
+========  ===========  ==========  ===========  =========  =====  ========  ====  ===========  ========================
+001       cpm_channel  placement   -2.750 ns    -347.1 ns  --     --        --    not kept     not kept    
+002       cpm_channel  placement   +0.085 ns    0          --     --        --    29,273       374,977 um2
+002       cpm_top      placement   +0.504 ns    0          --     --        --    20,009       332,786 um2
+========  ===========  ==========  ===========  =========  =====  ========  ====  ===========  ========================
+
+Records:
+
+* 001: first placement of the partition (runs/001-channel-first-placement.rst)
+* 002: both levels placed within the trial-netlist target (runs/002-trial-netlist-placement.rst)
