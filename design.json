@@ -24,6 +24,7 @@
     "rtl/cpm_top_output.v",
     "rtl/cpm_top_power.v",
     "rtl/cpm_top_sequencer.v",
+    "rtl/cpm_top_slice.v",
     "rtl/cpm_top_table.v"
   ],
   "inc": [],

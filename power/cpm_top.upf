@@ -3,10 +3,10 @@ create_power_domain PD_AON -elements {.}
 create_power_domain PD_MOD -elements {u_chan0 u_chan1 u_chan2 u_chan3}
 
 # isolation of the partition outputs
-# The clamps already stand in the netlist as sg13g2_and2_1 cells (instance u_clamp in u_out0
-# to u_out3), so no cell is to be inserted for this strategy. OpenROAD has no command to mark
-# existing isolation cells. The gates pass while clamps_open is high, and scan_mode also opens
-# them, with both rails on.
+# The clamps already stand in the netlist as sg13g2_and2_1 cells (instance u_out/u_clamp in
+# u_slice0 to u_slice3), so no cell is to be inserted for this strategy. OpenROAD has no
+# command to mark existing isolation cells. The gates pass while clamps_open is high, and
+# scan_mode also opens them, with both rails on.
 set_isolation iso_mod_outputs -domain PD_MOD \
   -applies_to outputs \
   -clamp_value 0 \

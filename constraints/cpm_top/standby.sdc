@@ -18,7 +18,7 @@ proc control_outputs {pins} {
 }
 
 # VDD_MOD off: the register behind the clamps' pass inputs holds them closed
-set_case_analysis 0 [control_outputs [get_pins u_out*/u_clamp/*/B]]
+set_case_analysis 0 [control_outputs [get_pins u_slice*/u_out/u_clamp/*/B]]
 
 # VDD_MOD off: the register behind the partition clock gates' enables holds them off
 set_case_analysis 0 [control_outputs [get_pins u_clock/u_chan_gate*/u_icg/GATE]]

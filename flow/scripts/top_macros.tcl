@@ -25,9 +25,9 @@ set column_east [expr {$die_east - $::env(CPM_MARGIN_X)}]
 
 # each playback SRAM at the north end of its channel's slice of the column, pins south
 foreach index {0 1 2 3} {
-  set inst [$block findInst u_seq$index/u_sram/u_macro]
+  set inst [$block findInst u_slice$index/u_seq/u_sram/u_macro]
   if {$inst eq "NULL" || ![string match RM_IHPSG13_1P_256x32* [[$inst getMaster] getName]]} {
-    utl::error FLW 903 "playback SRAM u_seq$index/u_sram/u_macro not found"
+    utl::error FLW 903 "playback SRAM u_slice$index/u_seq/u_sram/u_macro not found"
   }
   set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
   set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
