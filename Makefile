@@ -27,6 +27,7 @@ endef
 .PHONY: all ci ci-flow FORCE
 .SECONDARY:
 .PHONY: cpm_channel-synth cpm_channel-floorplan cpm_channel-place cpm_channel-abstract
+.PHONY: cpm_channel-cts cpm_channel-grt cpm_channel-route cpm_channel-finish
 .PHONY: cpm_top-synth cpm_top-floorplan cpm_top-place
 
 all: cpm_channel-report cpm_top-report
@@ -55,12 +56,19 @@ CHANNEL_SDC = $(wildcard constraints/cpm_channel/*.sdc)
 CHANNEL_FLOORPLAN_HOOKS = flow/scripts/channel_floorplan.tcl flow/scripts/scan_flops.tcl flow/scripts/record_cell_area.tcl \
   flow/scripts/tracks.tcl flow/scripts/route_layers.tcl flow/scripts/channel_macros.tcl \
   flow/scripts/cut_rows.tcl flow/scripts/channel_pdn.tcl
-CHANNEL_PLACE_HOOKS = flow/scripts/channel_pins.tcl
+CHANNEL_PLACE_HOOKS = flow/scripts/scan_chains.tcl flow/scripts/channel_pins.tcl
+CHANNEL_CTS_HOOKS = flow/scripts/sram_clocks_off.tcl flow/scripts/channel_cts.tcl flow/scripts/stage_report.tcl
+CHANNEL_GRT_HOOKS = flow/scripts/route_adjust.tcl flow/scripts/channel_grt.tcl
+CHANNEL_FINISH_HOOKS = flow/scripts/channel_final.tcl scripts/layout_image.tcl scripts/layout_view.tcl
 
 cpm_channel-synth: $(CHANNEL)/synth.done
 cpm_channel-floorplan: $(CHANNEL)/floorplan.done
 cpm_channel-place: $(CHANNEL)/place.done
 cpm_channel-abstract: $(CHANNEL)/abstract.done
+cpm_channel-cts: $(CHANNEL)/cts.done
+cpm_channel-grt: $(CHANNEL)/grt.done
+cpm_channel-route: $(CHANNEL)/route.done
+cpm_channel-finish: $(CHANNEL)/finish.done
 
 $(CHANNEL)/synth.hash: FORCE
 	$(call update_hash,--config flow/cpm_channel/config.mk --stage synth --tools $(CHANNEL_RTL) $(CHANNEL_SDC))
@@ -82,6 +90,38 @@ $(CHANNEL)/place.hash: $(CHANNEL)/floorplan.hash FORCE
 
 $(CHANNEL)/place.done: $(CHANNEL)/place.hash $(CHANNEL)/floorplan.done
 	$(CHANNEL_ORFS) do-place
+	cp $< $@
+
+$(CHANNEL)/cts.hash: $(CHANNEL)/place.hash FORCE
+	$(call update_hash,--config flow/cpm_channel/config.mk --stage cts --after $< $(CHANNEL_CTS_HOOKS))
+
+$(CHANNEL)/cts.done: $(CHANNEL)/cts.hash $(CHANNEL)/place.done
+	$(CHANNEL_ORFS) do-cts
+	cp $< $@
+
+# global route is judged on its own before the detailed router starts
+$(CHANNEL)/grt.hash: $(CHANNEL)/cts.hash FORCE
+	$(call update_hash,--config flow/cpm_channel/config.mk --stage route --after $< $(CHANNEL_GRT_HOOKS))
+
+$(CHANNEL)/grt.done: $(CHANNEL)/grt.hash $(CHANNEL)/cts.done
+	$(CHANNEL_ORFS) do-grt
+	cp $< $@
+
+$(CHANNEL)/route.hash: $(CHANNEL)/grt.hash FORCE
+	$(call update_hash,--config flow/cpm_channel/config.mk --stage route --after $<)
+
+$(CHANNEL)/route.done: $(CHANNEL)/route.hash $(CHANNEL)/grt.done
+	$(CHANNEL_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $< $@
+
+$(CHANNEL)/finish.hash: $(CHANNEL)/route.hash FORCE
+	$(call update_hash,--config flow/cpm_channel/config.mk --stage finish --after $< $(CHANNEL_FINISH_HOOKS))
+
+$(CHANNEL)/finish.done: $(CHANNEL)/finish.hash $(CHANNEL)/route.done
+	$(CHANNEL_ORFS) do-finish do-gds
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(CHANNEL_RESULTS)/6_final.odb \
+	  IMAGE_FILE=$(CURDIR)/$(CHANNEL)/cpm_channel_final.png IMAGE_WIDTH=600 openroad -no_init -exit scripts/layout_image.tcl
+	convert $(CHANNEL)/cpm_channel_final.png -colors 64 $(CHANNEL)/cpm_channel_final.png
 	cp $< $@
 
 $(CHANNEL)/abstract.hash: $(CHANNEL)/place.hash FORCE

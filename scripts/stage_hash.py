@@ -15,7 +15,9 @@ HEADINGS = {
     "floorplan": "floorplan",
     "placement": "place",
     "abstract": "abstract",
+    "clock": "cts",
     "routing": "route",
+    "finish": "finish",
 }
 
 

@@ -17,7 +17,7 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 # synthesis
 export VERILOG_FILES = $(RTL_FILES)
-export SDC_FILE = $(PROJECT_DIR)/constraints/cpm_channel/func.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/cpm_channel/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 7142
 export ABC_AREA = 1
 export SYNTH_HIERARCHICAL = 1
@@ -40,6 +40,7 @@ export PDN_TCL = $(PROJECT_DIR)/flow/scripts/channel_pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_chains.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/channel_pins.tcl
 export IO_PLACER_H = Metal3 Metal5
 export IO_PLACER_V = Metal2
@@ -47,5 +48,21 @@ export IO_PLACER_V = Metal2
 # abstract
 export CPM_CLOCK_INSERTION = 1.8
 
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 300
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/sram_clocks_off.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/channel_cts.tcl
+export CPM_FLOW_SDC = $(PROJECT_DIR)/constraints/cpm_channel/flow.sdc
+export HOLD_SLACK_MARGIN = 0.1
+
 # routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/route_adjust.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/channel_grt.tcl
 export OR_SEED = 42
+
+# finish
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/channel_final.tcl
