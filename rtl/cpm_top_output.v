@@ -24,7 +24,7 @@ module cpm_top_output #(
   output reg  [LANES-1:0]     dac_marker
 );
 
-  localparam WIDTH = 2 + 4 + 1 + 1 + 2 * LANES * 14 + 1 + LANES;
+  localparam WIDTH = 2 + 1 + 1 + 2 * LANES * 14 + 1 + LANES;
 
   wire                bist_done_clamped;
   wire                bist_fail_clamped;
@@ -37,11 +37,21 @@ module cpm_top_output #(
   cpm_clamp #(
     .WIDTH (WIDTH)
   ) u_clamp (
-    .d    ({chan_sym_req, chan_scan_out, chan_bist_done, chan_bist_fail,
+    .d    ({chan_sym_req, chan_bist_done, chan_bist_fail,
             chan_smp_i, chan_smp_q, chan_smp_valid, chan_smp_marker}),
     .pass (clamps_open | scan_mode),
-    .q    ({sym_req, scan_out, bist_done_clamped, bist_fail_clamped,
+    .q    ({sym_req, bist_done_clamped, bist_fail_clamped,
             smp_i, smp_q, smp_valid, smp_marker})
+  );
+
+  // The chain outputs pass only in scan mode, so that in functional mode the scan_out
+  // ports hold still and carry no path from the partition.
+  cpm_clamp #(
+    .WIDTH (4)
+  ) u_scan_clamp (
+    .d    (chan_scan_out),
+    .pass (scan_mode),
+    .q    (scan_out)
   );
 
   // output port registers, cleared in the cycle a power-good loss is seen
