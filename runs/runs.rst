@@ -8,15 +8,22 @@ uncertainty, scan flops and clock gates in, and ideal clocks before the clock tr
 and TNS count only negative slack, so a met run shows 0 with its worst slack beside it.
 Hold, overflow and DRC are first measured after the clock tree and global routing.
 
-========  ===========  ==========  ===========  =========  =====  ========  ====  ===========  ========================
-Run       Level        Stage       Worst slack  TNS        Hold   Overflow  DRC   Cells        Standard-cell area
-========  ===========  ==========  ===========  =========  =====  ========  ====  ===========  ========================
-001       cpm_channel  placement   -2.750 ns    -347.1 ns  --     --        --    not kept     not kept    
-002       cpm_channel  placement   +0.085 ns    0          --     --        --    29,273       374,977 um2
-002       cpm_top      placement   +0.504 ns    0          --     --        --    20,009       332,786 um2
-========  ===========  ==========  ===========  =========  =====  ========  ====  ===========  ========================
+===  ===========  ============  ===========  =========  =========  ========  ===  ========  ==================
+Run  Level        Stage         Worst slack  TNS        Hold       Overflow  DRC  Cells     Standard-cell area
+===  ===========  ============  ===========  =========  =========  ========  ===  ========  ==================
+001  cpm_channel  placement     -2.750 ns    -347.1 ns  --         --        --   not kept  not kept
+002  cpm_channel  placement     +0.085 ns    0          --         --        --   29,273    374,977 um2
+002  cpm_top      placement     +0.504 ns    0          --         --        --   20,009    332,786 um2
+003  cpm_channel  placement     -0.143 ns    -0.54 ns   --         --        --   --        --
+003  cpm_channel  clock tree    +0.046 ns    0          +0.099 ns  --        --   --        --
+003  cpm_channel  global route  -0.050 ns    -0.18 ns   +0.100 ns  0         --   --        --
+003  cpm_channel  GDS           +0.209 ns    0          +0.012 ns  0         0    31,198    411,876 um2
+004  cpm_top      placement     +0.197 ns    0          --         --        --   20,490    not recorded
+===  ===========  ============  ===========  =========  =========  ========  ===  ========  ==================
 
 Records:
 
 * 001: first placement of the partition (runs/001-channel-first-placement.rst)
 * 002: both levels placed within the trial-netlist target (runs/002-trial-netlist-placement.rst)
+* 003: the partition through scan, clock tree and routing to GDS (runs/003-channel-first-route.rst)
+* 004: the top placed with per-channel slices and quiet scan outputs (runs/004-top-placement-slices.rst)
