@@ -106,7 +106,7 @@ The table address of sample ``s`` is ``tau_s[31:24]``. The frequency term is
 .. math::
 
    f_s = \left(\sum_{j=0}^{3} e_j\, w(a[n_s - j])\, G[\tau_s[31:24]][j]\right)
-         \ll inc\_shift \bmod 2^{32}
+         \ll inc\_shift \ \mathrm{mod}\ 2^{32}
 
 with ``e_j = 1`` for ``j < L`` and 0 otherwise. The sum is exact (at most 20 bits signed)
 before the shift.
@@ -119,13 +119,13 @@ window adds ``m x w x 2^26`` (that is, ``h/2`` cycles per unit weight):
 
 .. math::
 
-   \theta_n = \sum_{i \le n-4} m\, w(a[i])\, 2^{26} \bmod 2^{32}
+   \theta_n = \sum_{i \le n-4} m\, w(a[i])\, 2^{26} \ \mathrm{mod}\ 2^{32}
 
 The boundary phase of symbol ``n`` is
 
 .. math::
 
-   R_n = \theta_n + \sum_{j=1}^{3} w(a[n-j])\, B'_j \bmod 2^{32}
+   R_n = \theta_n + \sum_{j=1}^{3} w(a[n-j])\, B'_j \ \mathrm{mod}\ 2^{32}
 
 with ``B'_j = B[j]`` for ``j < L`` and ``B'_j = m x 2^26`` for ``j >= L``. The channel
 substitutes the exact half-index value beyond the pulse length, so a short pulse stays
@@ -136,7 +136,7 @@ every sample of that symbol so far:
 
 .. math::
 
-   \varphi_s = R_{n_s} + \sum_{s' = s_0(n_s)}^{s} f_{s'} \bmod 2^{32}
+   \varphi_s = R_{n_s} + \sum_{s' = s_0(n_s)}^{s} f_{s'} \ \mathrm{mod}\ 2^{32}
 
 where ``s_0(n)`` is the boundary sample of symbol ``n``. Every burst starts with
 ``theta_0 = 0`` and an idle window, so ``phi_0 = f_0``.
@@ -404,8 +404,9 @@ tables and the playback memories.
 Floorplan
 =========
 
-``cpm_channel`` is about 1,660 x 620 um. Two lane SRAMs (784.48 x 118.78 um each) lie along
-the north edge in orientation R0 with their pins facing south, and two along the south
+``cpm_channel`` is 1,660 x 665 um. Its width is set by two lane SRAMs side by side and
+its height by the standard-cell area at 53% utilization. Two lane SRAMs (784.48 x 118.78
+um each) lie along the north edge in orientation R0 with their pins facing south, and two along the south
 edge in MX with their pins facing north, so every SRAM faces the logic band between them.
 Each lane's pulse filter sits at its SRAM's pins, the phase accumulator in the centre and
 the synthesizers toward the east edge, where every signal pin lies within the logic band.
@@ -414,10 +415,10 @@ halos, starts at 53%. The partition routes on Metal1 to Metal5 and TopMetal1. It
 grid has Metal1 rails, TopMetal1 vertical straps that are its supply pins, and Metal5
 horizontal straps over the SRAMs crossing their Metal4 supply pins.
 
-``cpm_top`` is about 2,250 x 2,650 um (aspect ratio 1.18, within the limit of 1.3). The
+``cpm_top`` is 2,250 x 2,831 um (aspect ratio 1.26, within the limit of 1.3). The
 four partitions are stacked in a column on the west with 40 um channels between them
-(``4 x 620 + 3 x 40 = 2,600 um``). The top's logic fills a column about 520 um wide on the
-east, whose width is set by the 416.64 um playback SRAMs. At the height of each partition
+(``4 x 665.28 + 3 x 40 = 2,781 um``, with 25 um margins above and below). The top's
+logic fills a column about 520 um wide on the east, whose width is set by the 416.64 um playback SRAMs. At the height of each partition
 the column holds that channel's playback SRAM, sequencer and register bank, its clamps
 against the partition's east edge and its output registers against the die's east edge,
 where channel c's ``dac_*`` pins lie. The AXI4-Lite slave, the global registers and the
