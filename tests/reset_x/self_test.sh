@@ -16,7 +16,8 @@ patch -p1 -d "$copy" < "$patch_file" || { echo "error: the patch does not apply"
 
 "$copy/tests/reset_x/run.sh" > "$copy/run.log" 2>&1
 status=$?
-cat "$copy/run.log"
+# the expected failure is shown indented, so that its count is not read as this test's own
+sed 's/^/  | /' "$copy/run.log"
 
 # the run must fail on the unknown cfg_bvalid, not on a build or tool error
 if [ $status -ne 0 ] && grep -q "^FAIL cfg_bvalid unknown" "$copy/run.log" \
