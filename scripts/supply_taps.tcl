@@ -53,11 +53,29 @@ proc strap_centre {block net x y} {
   return $best
 }
 
+# VDD_MOD spread down the partition column, VSS one over each partition's centre and two
+# on the column, VDD_AON on the column: a partition fed from the column alone dropped 1.33%
+set partition_centres {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "cpm_channel"} continue
+  set outline [$inst getBBox]
+  lappend partition_centres [expr {([$outline yMin] + [$outline yMax]) / 2.0 / $dbu}]
+}
+set partition_centres [lsort -real $partition_centres]
+if {[llength $partition_centres] != 4} {
+  error "expected four partitions, found [llength $partition_centres]"
+}
+
 set taps {}
 for {set index 0} {$index < 6} {incr index} {
   set y [expr {$south + ($index + 0.5) * $height / 6}]
   dict lappend taps VDD_MOD [list [expr {$index % 2 ? $east : $west}] $y]
-  dict lappend taps VSS [list [expr {$index % 2 ? $column : ($west + $east) / 2}] $y]
+}
+foreach y $partition_centres {
+  dict lappend taps VSS [list [expr {($west + $east) / 2}] $y]
+}
+for {set index 0} {$index < 2} {incr index} {
+  dict lappend taps VSS [list $column [expr {$south + ($index + 0.5) * $height / 2}]]
 }
 for {set index 0} {$index < 4} {incr index} {
   dict lappend taps VDD_AON [list $column [expr {$south + ($index + 0.5) * $height / 4}]]

@@ -74,6 +74,6 @@ sdc = ["constraints/cpm_top/shift.sdc"]
 # the peak workload: all four channels playing, from the workload run's own window
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
-sources.VDD_MOD = [["TopMetal2", 418.8, 213.78], ["TopMetal2", 1256.2, 753.78], ["TopMetal2", 418.8, 1173.78], ["TopMetal2", 1256.2, 1653.78], ["TopMetal2", 418.8, 2073.78], ["TopMetal2", 1256.2, 2613.78]]
-sources.VSS = [["TopMetal2", 837.5, 263.78], ["TopMetal2", 1961.2, 683.78], ["TopMetal2", 837.5, 1163.78], ["TopMetal2", 1961.2, 1643.78], ["TopMetal2", 837.5, 2063.78], ["TopMetal2", 1961.2, 2603.78]]
-sources.VDD_AON = [["TopMetal2", 1961.2, 343.78], ["TopMetal2", 1961.2, 1063.78], ["TopMetal2", 1961.2, 1783.78], ["TopMetal2", 1961.2, 2503.78]]
+sources.VDD_MOD = [["TopMetal2", 418.8, 223.78], ["TopMetal2", 1256.2, 763.78], ["TopMetal2", 418.8, 1183.78], ["TopMetal2", 1256.2, 1663.78], ["TopMetal2", 418.8, 2083.78], ["TopMetal2", 1256.2, 2563.78]]
+sources.VSS = [["TopMetal2", 837.5, 383.78], ["TopMetal2", 837.5, 1043.78], ["TopMetal2", 837.5, 1763.78], ["TopMetal2", 837.5, 2483.78], ["TopMetal2", 1961.2, 683.78], ["TopMetal2", 1961.2, 2123.78]]
+sources.VDD_AON = [["TopMetal2", 1961.2, 363.78], ["TopMetal2", 1961.2, 1083.78], ["TopMetal2", 1961.2, 1743.78], ["TopMetal2", 1961.2, 2463.78]]

@@ -91,9 +91,11 @@ proc add_clock_pad {block master name root} {
 }
 
 # pads at each group's entry until its latest sink is within the tolerance of the latest
-# sink of all: the flat skew is then the widest group's own spread. Pads of the coarse
-# master take the bulk and the fine master the rest, rounded, so that a group overshoots
-# by half a fine pad at most; update is the parasitics estimate
+# sink of all at the first step: the flat skew is then the widest group's own spread. Pads
+# of the coarse master take the bulk and the fine master the rest, rounded, so that a group
+# overshoots by half a fine pad at most. The target stays that of the first step: taken
+# again at each step, it followed each overshoot up, by 0.28 ns at the tree and 0.23 ns at
+# global route in run 010. update is the parasitics estimate
 proc balance_clock_groups {block label coarse fine tolerance steps update} {
   set groups [clock_groups $block]
   set inside [partition_insertion]
@@ -103,13 +105,16 @@ proc balance_clock_groups {block label coarse fine tolerance steps update} {
     set windows [group_windows $groups $inside]
     set latest [tcl::mathfunc::max {*}[lmap window [dict values $windows] {lindex $window 1}]]
     set earliest [tcl::mathfunc::min {*}[lmap window [dict values $windows] {lindex $window 0}]]
-    puts [format "clock groups, %s step %d: %.3f to %.3f ns, spread %.3f ns" $label $step \
-      [expr {$earliest * 1e9}] [expr {$latest * 1e9}] [expr {($latest - $earliest) * 1e9}]]
+    if {$step == 0} {
+      set target $latest
+    }
+    puts [format "clock groups, %s step %d: %.3f to %.3f ns, spread %.3f ns, target %.3f ns" $label $step \
+      [expr {$earliest * 1e9}] [expr {$latest * 1e9}] [expr {($latest - $earliest) * 1e9}] [expr {$target * 1e9}]]
     set padded 0
     dict for {group window} $windows {
       lassign $window first last
       puts [format "  %-14s %.3f to %.3f ns" $group [expr {$first * 1e9}] [expr {$last * 1e9}]]
-      set deficit [expr {$latest - $last}]
+      set deficit [expr {$target - $last}]
       if {$deficit < $tolerance} continue
       set pads {}
       lassign $coarse master delay

@@ -10,11 +10,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD_AON -ground VSS -secondary_power VDD_MOD
 
 # TopMetal1 straps of VDD_AON and VSS over the column, and TopMetal2 straps of all three
-# nets across the die; the partitions' TopMetal1 pins take VDD_MOD and VSS from above
+# nets across the die; the partitions' TopMetal1 pins take VDD_MOD and VSS from above.
+# A partition's current spreads from its one or two taps along the strap that carries
+# them, so VSS and VDD_MOD straps are 10 um wide: at 5 um the drop to a partition with one
+# tap was 0.93% at the peak workload. VDD_AON serves only the column and stays at 5 um
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -nets {VDD_AON VSS}
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 8.0 -pitch 60.0 -offset 20.0 -nets {VDD_AON VSS}
-add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -spacing 5.0 -pitch 60.0 -offset 20.0 -nets {VSS VDD_MOD VDD_AON}
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 60.0 -offset 20.0 -nets VSS
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 60.0 -offset 40.0 -nets VDD_MOD
+add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -pitch 60.0 -offset 60.0 -nets VDD_AON
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

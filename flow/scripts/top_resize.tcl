@@ -34,3 +34,35 @@ foreach term [$block getBTerms] {
 }
 global_connect
 puts "output ports buffered: $buffered"
+
+# every port buffer at its pin: global placement leaves a buffer anywhere on the line between
+# port and logic, and one such buffer drove 767 um of wire to cfg_irq, 301 fF against its 300
+proc port_buffer {term} {
+  set net [$term getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    return ""
+  }
+  set iterm [lindex [$net getITerms] 0]
+  set inst [$iterm getInst]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    return ""
+  }
+  return $inst
+}
+
+set moved 0
+set longest 0
+foreach term [$block getBTerms] {
+  if {[$term getSigType] in {POWER GROUND CLOCK}} continue
+  set buffer [port_buffer $term]
+  if {$buffer eq ""} continue
+  set pin [$term getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  lassign [$buffer getLocation] old_x old_y
+  set longest [expr {max($longest, abs($x - $old_x) + abs($y - $old_y))}]
+  $buffer setLocation $x $y
+  incr moved
+}
+puts [format "port buffers moved to their pins: %d, the farthest from %.1f um" $moved \
+  [expr {$longest / double([$block getDbUnitsPerMicron])}]]
