@@ -480,11 +480,22 @@ signoff:
 
 signoff-levels: signoff-channel signoff-top
 
+# each level's views gain a SPEF for each corner from sign-off's own extraction
 signoff-channel: $(CHANNEL)/views.done
-	signoff run signoff/cpm_channel.toml -j $(CHANNEL_SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/cpm_channel
+	status=0; \
+	signoff run signoff/cpm_channel.toml -j $(CHANNEL_SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/cpm_channel || status=1; \
+	for corner in slow fast typ; do \
+	  cp build/signoff/cpm_channel/parasitics/$${corner}_*.spef $(CHANNEL_VIEWS)/cpm_channel_$$corner.spef || status=1; \
+	done; \
+	exit $$status
 
 signoff-top: handoff
-	signoff run signoff/cpm_top.toml -j $(TOP_SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/cpm_top
+	status=0; \
+	signoff run signoff/cpm_top.toml -j $(TOP_SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/cpm_top || status=1; \
+	for corner in slow fast typ; do \
+	  cp build/signoff/cpm_top/parasitics/$${corner}_*.spef $(TOP_VIEWS_DIR)/cpm_top_$$corner.spef || status=1; \
+	done; \
+	exit $$status
 
 signoff-scripts:
 	status=0; \
