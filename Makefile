@@ -374,12 +374,15 @@ test-scan:
 	bash tests/cases/scan_broken_chain.sh $(SCAN_CHANNEL_NETLIST)
 	bash tests/cases/scan_rail_released.sh $(SCAN_TOP_NETLIST) $(SCAN_CHANNEL_NETLIST)
 
-# power-cycle simulation of the top's netlist with the partitions as RTL, and of copies of
-# the RTL with mutants of the input gating; latency measurement on the RTL. The simulation
-# runs on the final netlist once it exists, and on a synthesis of the top's RTL until then.
+# power-cycle simulation of both levels' netlists, with the partition's final netlist in
+# each partition on run-time cell variants that lose state and outputs with VDD_MOD, and its
+# failing cases on the same netlists. The mutants of the input gating are changes to the RTL,
+# so that case runs the whole RTL. The top's netlist is the final one once it exists, and a
+# synthesis of the top's RTL until then. Latency measurement on the RTL.
 
 POWER_CYCLE_SYNTH = build/power_cycle/top/results/ihp-sg13g2/cpm_top/base/1_2_yosys.v
 POWER_CYCLE_NETLIST ?= $(firstword $(wildcard $(TOP_ECO)/6_final.v) $(POWER_CYCLE_SYNTH))
+POWER_CYCLE_CHANNEL_NETLIST ?= $(CHANNEL_FINAL)/6_final.v
 
 # the partition is a black box in this synthesis, so the views of its placed database
 # serve until those of the routed one exist
@@ -387,11 +390,12 @@ POWER_CYCLE_VIEWS = $(firstword $(wildcard $(CHANNEL_VIEWS)/cpm_channel_slow.lib
 
 .PHONY: test-power-cycle test-latency
 
-test-power-cycle: $(POWER_CYCLE_NETLIST)
-	bash tests/power_cycle/run.sh $(POWER_CYCLE_NETLIST)
-	bash tests/cases/power_cycle_clamps_open.sh $(POWER_CYCLE_NETLIST)
-	bash tests/cases/power_cycle_skip_reload.sh $(POWER_CYCLE_NETLIST)
-	bash tests/cases/power_cycle_clock_enable_held.sh $(POWER_CYCLE_NETLIST)
+test-power-cycle: $(POWER_CYCLE_NETLIST) $(POWER_CYCLE_CHANNEL_NETLIST)
+	bash tests/power_cycle/run.sh $(POWER_CYCLE_NETLIST) $(POWER_CYCLE_CHANNEL_NETLIST)
+	bash tests/cases/power_cycle_clamps_open.sh $(POWER_CYCLE_NETLIST) $(POWER_CYCLE_CHANNEL_NETLIST)
+	bash tests/cases/power_cycle_skip_reload.sh $(POWER_CYCLE_NETLIST) $(POWER_CYCLE_CHANNEL_NETLIST)
+	bash tests/cases/power_cycle_clock_enable_held.sh $(POWER_CYCLE_NETLIST) $(POWER_CYCLE_CHANNEL_NETLIST)
+	bash tests/cases/power_cycle_partition_power_kept.sh $(POWER_CYCLE_NETLIST) $(POWER_CYCLE_CHANNEL_NETLIST)
 	bash tests/cases/power_cycle_mutants.sh
 
 $(POWER_CYCLE_SYNTH): $(TOP_RTL) $(TOP_SDC) flow/cpm_top/config.mk

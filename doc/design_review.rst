@@ -46,7 +46,11 @@ Findings
        and the clamps open after it falls. Samples are zero while not valid, and the lane
        SRAMs are read only while running.
      - power-cycle netlist simulation of the routed top with VDD_MOD outputs forced
-       unknown (``make test-power-cycle``, runs 007, 008 and 010); bench ``power``
+       unknown (``make test-power-cycle``, runs 007, 008 and 010), then of both levels'
+       netlists (run 010's top, run 009's partition in each partition) on cells that lose
+       state and outputs with VDD_MOD: all 2,188 flops and latches of each partition
+       unknown after each of the three power losses, every partition output unknown while
+       the rail is off, 254 sample groups bit-exact after the reload; bench ``power``
    * - DR4
      - A channel armed for the trigger survived standby. A trigger during standby or the On
        sequence started it on an unloaded table, and the reload then ended with SLVERR.

@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
 # The power-cycle simulation must fail on a netlist whose output clamps always pass, so that
-# the partitions' unknowns reach the top while the rail is off.
+# the partitions' unknowns reach the top while the rail is off. Arguments: the top's netlist
+# and, if given, the partition's.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-work="$root/build/power_cycle/cases/clamps_open"
+work="${POWER_CYCLE_CASES:-$root/build/power_cycle/cases}/clamps_open"
 final="$root/build/cpm_top/results/ihp-sg13g2/cpm_top/eco/6_final.v"
 synthesized="$root/build/power_cycle/top/results/ihp-sg13g2/cpm_top/base/1_2_yosys.v"
 
@@ -14,6 +15,9 @@ if [ -z "$netlist" ]; then
   [ -f "$final" ] && netlist="$final"
 fi
 [ -f "$netlist" ] || { echo "error: missing netlist $netlist"; exit 1; }
+# a partition netlist, if given, stands in each partition
+partition="${2:-}"
+[ -z "$partition" ] || [ -f "$partition" ] || { echo "error: missing partition netlist $partition"; exit 1; }
 
 rm -rf "$work"
 mkdir -p "$work" || exit 1
@@ -46,7 +50,7 @@ open(sys.argv[2], "w").write(text)
 print("%d output clamp gates tied open" % patched)
 PYTHON
 
-POWER_CYCLE_WORK="$work/run" bash "$root/tests/power_cycle/run.sh" "$work/clamps_open.v" > "$work/run.log" 2>&1
+POWER_CYCLE_WORK="$work/run" bash "$root/tests/power_cycle/run.sh" "$work/clamps_open.v" "$partition" > "$work/run.log" 2>&1
 status=$?
 # the expected failure is shown indented, so that its lines are not read as this test's own
 sed 's/^/  | /' "$work/run.log"

@@ -5,7 +5,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-work="$root/build/power_cycle/cases/mutants"
+work="${POWER_CYCLE_CASES:-$root/build/power_cycle/cases}/mutants"
 
 command -v patch > /dev/null || { echo "error: patch not found"; exit 1; }
 rm -rf "$work"

@@ -1,15 +1,15 @@
 #!/usr/bin/env bash
 # The power-cycle simulation must fail when the pulse tables are not reloaded after the
-# partitions come back on.
+# partitions come back on. Arguments: the top's netlist and, if given, the partition's.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-work="$root/build/power_cycle/cases/skip_reload"
+work="${POWER_CYCLE_CASES:-$root/build/power_cycle/cases}/skip_reload"
 
 rm -rf "$work"
 mkdir -p "$work" || exit 1
 
-POWER_CYCLE_WORK="$work/run" bash "$root/tests/power_cycle/run.sh" "${1:-}" +skip_reload > "$work/run.log" 2>&1
+POWER_CYCLE_WORK="$work/run" bash "$root/tests/power_cycle/run.sh" "${1:-}" "${2:-}" +skip_reload > "$work/run.log" 2>&1
 status=$?
 # the expected failure is shown indented, so that its lines are not read as this test's own
 sed 's/^/  | /' "$work/run.log"

@@ -168,9 +168,10 @@ module cpm_power_cycle_tb;
   assign chan_clock = {dut.u_chan3.clk, dut.u_chan2.clk, dut.u_chan1.clk, dut.u_chan0.clk};
   assign chan_srst = {dut.u_chan3.srst, dut.u_chan2.srst, dut.u_chan1.srst, dut.u_chan0.srst};
 
-  // The partition's outputs are unknown while VDD_MOD is off, and so is every flop and
-  // SRAM word inside it when the rail comes back. Output registers keep the forced x
-  // after the release, until srst clears them.
+  // With the partitions as RTL, the partition's outputs are forced unknown while VDD_MOD is
+  // off, and every flop and SRAM word inside it is made unknown when the rail drops and when
+  // it comes back. Output registers keep the forced x after the release, until srst clears
+  // them. With the partitions as netlists, see PARTITION_NETLIST below.
   `define PARTITION_OFF(inst) \
     force dut.inst.sym_req = {2{1'bx}}; \
     force dut.inst.bist_done = 1'bx; \
@@ -203,6 +204,41 @@ module cpm_power_cycle_tb;
   integer              power_ups;
   integer              lost_bits;
 
+`ifdef PARTITION_NETLIST
+  // The partitions are netlists whose kit cells are run-time variants on VDD_MOD, written by
+  // prepare_netlist.py: while vdd_mod_off is x, every cell output is x, every flop and latch
+  // state is made x as the rail drops and again as it comes back, and nothing is loaded into
+  // it. Nothing is forced: the checks below find every partition output unknown while the
+  // rail is off, and every flop and latch state unknown after each power loss. The SRAM
+  // models are cleared as with the RTL. +partition_power_kept keeps vdd_mod_off at 0, a power
+  // loss that does not reach the cells, which those checks must report.
+  reg     partition_power_kept;
+  integer states_lost;
+  integer states_kept;
+  integer state_checks;
+  wire    vdd_mod_off = powered || partition_power_kept ? 1'b0 : 1'bx;
+
+  `include "partition.vh"
+
+  initial begin
+    partition_power_kept = $test$plusargs("partition_power_kept");
+    states_lost = 0;
+    states_kept = 0;
+    state_checks = 0;
+  end
+
+  task state_kept;
+    input [8*256-1:0] name;
+    begin
+      states_kept = states_kept + 1;
+      if (states_kept <= 10) begin
+        $display("FAIL partition state %0s %0s with the rail off in cycle %0d", name,
+                 partition_power_kept ? "kept" : "known", cycle);
+      end
+    end
+  endtask
+`endif
+
   initial begin
     powered = 1'b0;
     rail_mod_pgood = 1'b0;
@@ -218,19 +254,32 @@ module cpm_power_cycle_tb;
   task rail_off;
     begin
       powered = 1'b0;
+`ifdef PARTITION_NETLIST
+      partition_srams_lost;
+`else
       `PARTITION_OFF(u_chan0)
       `PARTITION_OFF(u_chan1)
       `PARTITION_OFF(u_chan2)
       `PARTITION_OFF(u_chan3)
+`endif
     end
   endtask
 
   task rail_on;
     begin
+`ifdef PARTITION_NETLIST
+      // the flop and latch states at the end of the time off, after every power loss
+      if (power_ups > 0) begin
+        check_partition_states;
+        state_checks = state_checks + 1;
+      end
+      partition_srams_lost;
+`else
       `PARTITION_ON(u_chan0)
       `PARTITION_ON(u_chan1)
       `PARTITION_ON(u_chan2)
       `PARTITION_ON(u_chan3)
+`endif
       powered = 1'b1;
       power_ups = power_ups + 1;
     end
@@ -317,6 +366,86 @@ module cpm_power_cycle_tb;
       end
     end
   end
+
+`ifdef PARTITION_NETLIST
+  // Every partition output pin is unknown while the rail is off, judged as the inputs are (as
+  // the rail drops and at any change while it is off), and also when the checks begin, in
+  // the first time off.
+  localparam OUTPUT_BITS = 2 + 1 + 1 + 2 * CHANNEL_BITS + 1 + LANES + 4;
+  localparam OUTPUT_PINS = 8;
+
+  `define PARTITION_OUTPUTS(inst) {dut.inst.sym_req, dut.inst.bist_done, dut.inst.bist_fail, dut.inst.smp_i, \
+    dut.inst.smp_q, dut.inst.smp_valid, dut.inst.smp_marker, dut.inst.scan_out}
+
+  wire [OUTPUT_BITS-1:0]          chan_outputs [0:CHANNELS-1];
+  wire [CHANNELS*OUTPUT_BITS-1:0] output_pins;
+  integer                         output_faults;
+  integer                         output_checks;
+  integer                         output_channel;
+  reg [8*16-1:0]                  output_pin_name [0:OUTPUT_PINS-1];
+  integer                         output_pin_width [0:OUTPUT_PINS-1];
+
+  assign chan_outputs[0] = `PARTITION_OUTPUTS(u_chan0);
+  assign chan_outputs[1] = `PARTITION_OUTPUTS(u_chan1);
+  assign chan_outputs[2] = `PARTITION_OUTPUTS(u_chan2);
+  assign chan_outputs[3] = `PARTITION_OUTPUTS(u_chan3);
+  assign output_pins = {chan_outputs[3], chan_outputs[2], chan_outputs[1], chan_outputs[0]};
+
+  initial begin
+    output_faults = 0;
+    output_checks = 0;
+    output_pin_name[0] = "sym_req";    output_pin_width[0] = 2;
+    output_pin_name[1] = "bist_done";  output_pin_width[1] = 1;
+    output_pin_name[2] = "bist_fail";  output_pin_width[2] = 1;
+    output_pin_name[3] = "smp_i";      output_pin_width[3] = CHANNEL_BITS;
+    output_pin_name[4] = "smp_q";      output_pin_width[4] = CHANNEL_BITS;
+    output_pin_name[5] = "smp_valid";  output_pin_width[5] = 1;
+    output_pin_name[6] = "smp_marker"; output_pin_width[6] = LANES;
+    output_pin_name[7] = "scan_out";   output_pin_width[7] = 4;
+  end
+
+  always @(output_pins or negedge powered or posedge checking) begin
+    #CLOCK_SETTLE;
+    if (checking && !powered) begin
+      output_checks = output_checks + 1;
+      for (output_channel = 0; output_channel < CHANNELS; output_channel = output_channel + 1) begin
+        if ((chan_outputs[output_channel] ^ chan_outputs[output_channel]) !== {OUTPUT_BITS{1'bx}}) begin
+          output_faults = output_faults + 1;
+          if (output_faults <= CHANNELS) begin
+            report_outputs(output_channel);
+          end
+        end
+      end
+    end
+  end
+
+  // each pin with a known bit, and how many of its bits are known
+  task report_outputs;
+    input integer channel_index;
+    integer               pin;
+    integer               low;
+    integer               index;
+    integer               known;
+    reg [OUTPUT_BITS-1:0] value;
+    begin
+      value = chan_outputs[channel_index];
+      low = OUTPUT_BITS;
+      for (pin = 0; pin < OUTPUT_PINS; pin = pin + 1) begin
+        low = low - output_pin_width[pin];
+        known = 0;
+        for (index = low; index < low + output_pin_width[pin]; index = index + 1) begin
+          if (value[index] === 1'b0 || value[index] === 1'b1) begin
+            known = known + 1;
+          end
+        end
+        if (known > 0) begin
+          $display("FAIL channel %0d %0s %0d of %0d bits known with the rail off at %.3f ns in cycle %0d",
+                   channel_index, output_pin_name[pin], known, output_pin_width[pin], $realtime, cycle);
+        end
+      end
+    end
+  endtask
+`endif
 
   always @(chan_clock) begin
     for (edge_channel = 0; edge_channel < CHANNELS; edge_channel = edge_channel + 1) begin
@@ -910,6 +1039,13 @@ module cpm_power_cycle_tb;
     #1;
     rst_n = 1'b1;
     repeat (40) @(posedge clk);
+`ifdef PARTITION_NETLIST
+    // and after the last power loss, as the rail is still off
+    if (!powered) begin
+      check_partition_states;
+      state_checks = state_checks + 1;
+    end
+`endif
     flop_checking = 1'b0;
     checking = 1'b0;
     @(negedge clk);
@@ -932,9 +1068,21 @@ module cpm_power_cycle_tb;
     result(access_faults == 0, "every access answered OKAY");
     result(burst_faults == 0, "bursts of the expected length");
     result(groups_wrong == 0 && groups_compared > 0, "samples equal to the reference model");
+`ifdef PARTITION_NETLIST
+    result(states_kept == 0 && state_checks == power_losses
+           && states_lost == state_checks * CHANNELS * PARTITION_STATES,
+           "every flop and latch of the partitions unknown after each power loss");
+    result(output_faults == 0 && output_checks > 0, "partition outputs unknown with the rail off");
+
+    $display("%0d cycles, %0d %0s checked in %0d cycles (%0d unknown), %0d port checks, %0d SRAM model bits of the partitions made unknown",
+             cycle, flop_total, CHECKED, flop_check_cycles, flops_unknown, port_checks, lost_bits);
+    $display("%0d of %0d flop and latch states of the partitions unknown in %0d checks after a power loss, partition outputs judged %0d times with the rail off (%0d with a known bit)",
+             states_lost, state_checks * CHANNELS * PARTITION_STATES, state_checks, output_checks, output_faults);
+`else
 
     $display("%0d cycles, %0d %0s checked in %0d cycles (%0d unknown), %0d port checks, %0d partition bits made unknown",
              cycle, flop_total, CHECKED, flop_check_cycles, flops_unknown, port_checks, lost_bits);
+`endif
     $display("%0d writes answered OKAY, %0d groups compared (%0d wrong), srst high for at least %0d partition clock edges",
              writes_okay, groups_compared, groups_wrong, fewest_reset_edges);
     $display("%0d passed, %0d failed", passed, failed);

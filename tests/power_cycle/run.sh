@@ -1,5 +1,8 @@
 #!/usr/bin/env bash
-# usage: run.sh [netlist | rtl folder] [plusarg...]
+# usage: run.sh [netlist | rtl folder] [partition netlist] [plusarg...]
+# With a partition netlist, each of the four partitions of the top's netlist is that netlist,
+# on run-time cell variants that lose their state and outputs with VDD_MOD; without it, they
+# are the partition's RTL.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -18,6 +21,11 @@ fail() {
 
 netlist="${1:-}"
 shift $(( $# > 0 ? 1 : 0 ))
+partition=""
+if [ $# -gt 0 ] && [ "${1#+}" = "$1" ]; then
+  partition="$1"
+  shift
+fi
 if [ -z "$netlist" ]; then
   if [ -f "$final" ]; then
     netlist="$final"
@@ -34,6 +42,12 @@ else
   [ -f "$netlist" ] || fail "missing netlist $netlist"
   netlist=$(realpath "$netlist")
   echo "netlist $netlist"
+fi
+if [ -n "$partition" ]; then
+  [ -z "$rtl" ] || fail "a partition netlist goes with a netlist of the top, not with $rtl"
+  [ -f "$partition" ] || fail "missing partition netlist $partition"
+  partition=$(realpath "$partition")
+  echo "partition netlist $partition"
 fi
 
 for tool in iverilog iverilog-vpi vvp verilator python3 timeout; do
@@ -62,6 +76,10 @@ done
 if [ -n "$rtl" ]; then
   python3 "$here/prepare_netlist.py" --rtl "$rtl" "$cells/sg13g2_stdcell.v" "$work/flops.vh" \
     "$work/sg13g2_stdcell.v" || fail "cannot prepare the RTL"
+elif [ -n "$partition" ]; then
+  python3 "$here/prepare_netlist.py" --partition "$partition" --partition-out "$work/cpm_channel.v" \
+    --partition-checks "$work/partition.vh" "$netlist" "$cells/sg13g2_stdcell.v" "$work/flops.vh" \
+    "$work/sg13g2_stdcell.v" || fail "cannot prepare the netlists"
 else
   python3 "$here/prepare_netlist.py" "$netlist" "$cells/sg13g2_stdcell.v" "$work/flops.vh" \
     "$work/sg13g2_stdcell.v" || fail "cannot prepare the netlist"
@@ -72,10 +90,14 @@ for vpi in power_loss unknown_regs; do
   (cd "$work" && iverilog-vpi "$here/$vpi.c" > "$vpi.log" 2>&1) || { cat "$work/$vpi.log"; fail "$vpi.c did not build"; }
 done
 
-# the whole RTL from the folder, or the netlist with the partition RTL, less any module
-# that the netlist already defines
+# the whole RTL from the folder, the netlist with the run-time copy of the partition netlist,
+# or the netlist with the partition RTL, less any module that the netlist already defines
 sources=()
-if [ -n "$rtl" ]; then
+defines=()
+if [ -n "$partition" ]; then
+  sources+=("$netlist" "$work/cpm_channel.v")
+  defines+=(-DPARTITION_NETLIST)
+elif [ -n "$rtl" ]; then
   for file in $(cd "$root" && python3 scripts/rtl_files.py design.json); do
     [ -f "$rtl/$(basename "$file")" ] || fail "missing $rtl/$(basename "$file")"
     sources+=("$rtl/$(basename "$file")")
@@ -96,7 +118,7 @@ fi
 # The testbench goes first so that its timescale covers the netlist and the RTL.
 # Icarus answers the edge-sensitive ifnone paths of the cell models with a "sorry"
 # message, which is dropped because those paths only carry timing.
-timeout 300 iverilog -g2005 -DFUNCTIONAL -I "$work" -L "$work" -m power_loss -m unknown_regs -s cpm_power_cycle_tb \
+timeout 300 iverilog -g2005 -DFUNCTIONAL "${defines[@]}" -I "$work" -L "$work" -m power_loss -m unknown_regs -s cpm_power_cycle_tb \
   -o "$work/cpm_power_cycle_tb.vvp" "$here/cpm_power_cycle_tb.v" "${sources[@]}" \
   "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$work/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \

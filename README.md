@@ -45,9 +45,10 @@ extraction at each corner, unless marked.
 | mutants caught | 26 of 30, 14 of 20 in control | cpm_top 26 and 18, cpm_channel 28 and 19 | CI |
 
 The project's own scripts pass on the final netlists of runs 009 and 010: flat timing,
-clock insertion and skew, the scan shift of all 20 chains, the power-cycle simulation with
-its four failing cases, the latency measurement, the floorplan check of both levels, the
-UPF check and the four-state reset simulation.
+clock insertion and skew, the scan shift of all 20 chains, the power-cycle simulation of
+both levels' netlists (run 010's top with run 009's partition in each of its four
+partitions) with its five failing cases, the latency measurement, the floorplan check of
+both levels, the UPF check and the four-state reset simulation.
 
 ## Open items
 
@@ -110,9 +111,9 @@ corner, netlist, SPEF and an SDC for each mode) to `build/cpm_top/views`. A stag
 again only when the content of what it reads changes. `make signoff` then runs `signoff
 run` on both levels and the project's own scripts on the final databases: the floorplan
 check, the scan shift simulation of every chain at both levels (`make test-scan`), the
-power-cycle netlist simulation (`make test-power-cycle`), flat timing and the clock
-insertion and skew over both levels (`make flat-timing`, `make clock-insertion`), the
-latency measurement (`make test-latency`), the UPF check (`make check-upf`) and the
+power-cycle simulation of both levels' netlists (`make test-power-cycle`), flat timing and
+the clock insertion and skew over both levels (`make flat-timing`, `make clock-insertion`),
+the latency measurement (`make test-latency`), the UPF check (`make check-upf`) and the
 four-state reset simulation. The partition's sign-off runs beside the top's flow. From the
 stage times of runs 009 and 010 (runs/runs.rst) a clean run takes about four and a half
 hours on this machine, at 8 threads for the flow. `make handoff-reports` then writes the
