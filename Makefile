@@ -192,12 +192,13 @@ cpm_top-synth: $(TOP)/synth.done
 cpm_top-floorplan: $(TOP)/floorplan.done
 cpm_top-place: $(TOP)/place.done
 
-# the partition is a black box in the top's synthesis, which needs none of its views
+# the partition is a black box in the top's synthesis, which needs none of its views. The
+# first database of the netlist holds the partition's LEF, so it is written with the floorplan
 $(TOP)/synth.hash: FORCE
 	$(call update_hash,--config flow/cpm_top/config.mk --stage synth --tools $(TOP_RTL) $(TOP_SDC))
 
 $(TOP)/synth.done: $(TOP)/synth.hash
-	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys
 	grep -A3 "Chip area\|Number of cells" $(TOP)/reports/ihp-sg13g2/cpm_top/base/synth_stat.txt | head -20
 	cp $< $@
 
@@ -205,7 +206,7 @@ $(TOP)/floorplan.hash: $(TOP)/synth.hash $(CHANNEL)/views.done FORCE
 	$(call update_hash,--config flow/cpm_top/config.mk --stage floorplan --after $< $(TOP_FLOORPLAN_HOOKS) $(TOP_VIEWS))
 
 $(TOP)/floorplan.done: $(TOP)/floorplan.hash $(TOP)/synth.done
-	$(TOP_ORFS) do-floorplan
+	$(TOP_ORFS) do-1_synth do-floorplan
 	cp $< $@
 
 $(TOP)/place.hash: $(TOP)/floorplan.hash FORCE
