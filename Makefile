@@ -287,19 +287,23 @@ $(TOP)/eco.done: $(TOP)/eco.hash $(TOP)/finish.done
 # a second round against sign-off's extraction of the first round's routing. The first
 # round's repair_design splits nets that keep the parasitics of the unsplit net, so paths
 # through them look slower than they route: a playback SRAM's A_DIN[18] passed the round's
-# hold repair and missed hold by 0.044 ns at sign-off
+# hold repair and missed hold by 0.044 ns at sign-off. The round then takes the few signal
+# wires off TopMetal2, where one ran within 5 um of a 10 um strap (the kit's TM2.bR)
 .PHONY: cpm_top-eco2
 cpm_top-eco2: $(TOP)/eco2.done
 
 $(TOP)/eco2.hash: $(TOP)/eco.hash FORCE
 	$(call update_hash,--config flow/cpm_top/config.mk --stage eco --after $< flow/scripts/eco.tcl flow/scripts/unique_net_names.tcl \
-	  flow/scripts/top_antenna_eco.tcl scripts/block_picture.tcl)
+	  flow/scripts/top_tm2_clear.tcl flow/scripts/top_antenna_eco.tcl scripts/block_picture.tcl)
 
 $(TOP)/eco2.done: $(TOP)/eco2.hash $(TOP)/eco.done
 	signoff run signoff/cpm_top.toml --only parasitics --out $(TOP)/eco2_parasitics
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco2 \
 	  ECO_SPEF_SLOW=$(CURDIR)/$(TOP)/eco2_parasitics/parasitics/slow_1p08V_125C.spef \
 	  ECO_SPEF_FAST=$(CURDIR)/$(TOP)/eco2_parasitics/parasitics/fast_1p32V_m40C.spef
+	cp $(TOP_ECO)/6_1_fill.odb $(TOP_ECO)/6_final.odb
+	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_tm2_clear.tcl RUN_LOG_NAME_STEM=6_tm2
 	cp $(TOP_ECO)/6_1_fill.odb $(TOP_ECO)/6_final.odb
 	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_antenna_eco.tcl RUN_LOG_NAME_STEM=6_antennas2
