@@ -47,7 +47,7 @@ Findings
        SRAMs are read only while running.
      - power-cycle netlist simulation of the routed top with VDD_MOD outputs forced
        unknown (``make test-power-cycle``, runs 007, 008 and 010), then of both levels'
-       netlists (run 010's top, run 009's partition in each partition) on cells that lose
+       netlists (runs 010 and 011) on cells that lose
        state and outputs with VDD_MOD: all 2,188 flops and latches of each partition
        unknown after each of the three power losses, every partition output unknown while
        the rail is off, 254 sample groups bit-exact after the reload; bench ``power``
@@ -95,8 +95,8 @@ Findings
      - moderate
      - No deliberate skew. Skew counts every register and SRAM clock pin, and hold buffers
        on the SRAM inputs are budgeted at the fast corner.
-     - flat skew script (``make clock-insertion``: 0.482 ns at the slow corner in run 010)
-       and hold at the fast corner in sign-off (met at both levels, runs 009 and 010)
+     - flat skew script (``make clock-insertion``: 0.499 ns at the slow corner in run 011)
+       and hold at the fast corner in sign-off (met at both levels, run 011)
    * - DR10
      - Three lanes give 420 MS/s against the goal of 560.
      - moderate
@@ -119,7 +119,7 @@ Findings
        with ``srst`` high before the clock starts.
      - power-cycle simulation, which checks every partition input on any change while the
        rail is off, with all-ones settings before a power-off (``make test-power-cycle``,
-       run 010), and catches the mutants 11, 13 and 109 of the input gating on copies of
+       runs 010 and 011), and catches the mutants 11, 13 and 109 of the input gating on copies of
        the RTL (``tests/cases/power_cycle_mutants.sh``); bench ``power``
    * - S2
      - A two-symbol endless loop across a word boundary (start 15, length 2, ratio 2)
@@ -168,38 +168,53 @@ and the top open on five classes. Each class and its cover:
    * - partition ECO script
      - The signed-off database came from an earlier script. The ECO ran again with the
        present one.
-     - ``signoff run`` of cpm_channel, SIGNOFF PASS (run 009)
+     - ``signoff run`` of cpm_channel, SIGNOFF PASS (runs 009 and 011)
    * - slew and port buffers
      - Tie cells merged behind removed buffers, and the scan outputs reached no port buffer.
        Ties are repaired again and every output port is buffered during placement.
-     - sign-off's electrical check, slew and port buffers met (run 010); one pin over its
-       capacitance limit stays open
+     - sign-off's electrical check, slew and port buffers met (run 010); the last pin over
+       its capacitance limit, a port buffer placed far from its port, met in run 011 once
+       every port buffer starts at its pin
    * - antennas
      - The router's antenna round was out of the flow. It is back, and a stage after the ECO
        repairs what the ECO's rerouting breaks.
-     - sign-off's antenna check, no net over (run 010)
+     - sign-off's antenna check, no net over (runs 010 and 011)
    * - static drop on VSS
      - The trunk row's TopMetal1 stubs missed their TopMetal2 strap. The first partition
        moved north and the stubs now reach it.
-     - sign-off's ir check (run 010); the drop at the peak workload stays open
+     - sign-off's ir check (run 010); at the peak workload met in run 011 with 10 um
+       VSS and VDD_MOD straps and a VSS tap over each partition (VSS 0.44%, VDD_MOD 0.70%)
    * - flat clock skew
      - Group medians were balanced on a Metal2 wire estimate. The latest sinks are balanced
        now, on Metal4 at the tree and again on the global route.
-     - ``make clock-insertion``, 0.482 ns (run 010)
+     - ``make clock-insertion``, 0.482 ns (run 010), 0.499 ns (run 011)
    * - floorplan check of the top
      - The trunk's row lay in the first partition's halo. The partition now sits a row and a
        halo above it.
-     - floorplan check of the final database (run 010)
+     - floorplan check of the final database (runs 010 and 011)
    * - net names
      - The trunk scripts named nets after their buffers. They name them apart where they
        create them.
-     - the final report, 0 nets renamed (run 010)
+     - the final report, 0 nets renamed (runs 010 and 011)
    * - power at the peak workload
      - Power and drop were averaged over the whole workload run. The run now prints the
        window in which all four channels play, and sign-off averages over it.
-     - ``signoff run`` power and ir at both levels (runs 009 and 010)
+     - ``signoff run`` power and ir at both levels (runs 009, 010 and 011)
    * - surviving mutants of the top
      - The command's testbench cannot see the partition pins. The power-cycle simulation
        checks them on any change and catches mutants 11, 13 and 109.
      - ``tests/cases/power_cycle_mutants.sh`` in ``make test-power-cycle``
+   * - hold after the top's ECO
+     - A net that the round split kept the parasitics of the whole net, so one SRAM input
+       path looked 0.2 ns slower than it routed and missed hold by 0.044 ns at sign-off. A
+       second round runs against sign-off's extraction of the first round's routing.
+     - ``signoff run`` of cpm_top, hold +0.032 ns (run 011)
+   * - TopMetal2 spacing
+     - Signal wires on TopMetal2 beside a 10 um strap broke TM2.bR, which the router does
+       not know. The second round takes signal wires off TopMetal2 and routes them below.
+     - ``signoff run`` of cpm_top, DRC passed (run 011)
+   * - clean build
+     - The top's first database read the partition's LEF before make had written it. That
+       database is written with the floorplan, whose inputs include the views.
+     - one ``make signoff`` in a fresh clone (run 011)
 

@@ -10,8 +10,8 @@ chip around the block must provide and what it receives. The function, ports and
 are specified in the block specification and the interface specification.
 
 Every figure below names the sign-off or flow run that made it. The present figures are of
-run 010 of the top, with run 009 of the partition inside it. The block is not signed off,
-and its open items are listed at the end.
+run 011, one ``make signoff`` of both levels in a fresh clone, which gave SIGNOFF PASS at
+both levels. Its limits and open items are listed at the end.
 
 .. The tables marked "printed by" are the output of the script named in the comment, run on
    the finished run named there. After the next run, replace each with the script's new
@@ -24,9 +24,9 @@ Signal pins lie on the south edge (Metal2) and the east edge (Metal3). The contr
 the clock, the reset, the rail control and the scan ports are on the south edge, below the
 logic column, with ``clk`` alone at the southwest corner. The sample outputs are on the
 east edge, grouped by channel at the height of the channel's partition. Positions are the
-pin centres along the edge, from the die's origin, in the final database of run 010.
+pin centres along the edge, from the die's origin, in the final database of run 011.
 
-.. printed by scripts/pin_table.tcl, PINS_ODB=build/cpm_top/results/ihp-sg13g2/cpm_top/eco/6_final.odb (run 010)
+.. printed by scripts/pin_table.tcl, PINS_ODB=build/cpm_top/results/ihp-sg13g2/cpm_top/eco/6_final.odb (run 011)
 
 =================  =========  =====  =====  ======  =========  =======
 Pins               Direction  Count  Edge   Layer   From (um)  To (um)
@@ -80,14 +80,14 @@ dac_valid[3]       output     1      east   Metal3  2804.34    2804.34
 The supply pins are the top's TopMetal2 straps, which run across the whole width of the
 block. The chip's grid connects to them from above.
 
-.. printed by scripts/pin_table.tcl, as above (run 010)
+.. printed by scripts/pin_table.tcl, as above (run 011)
 
 =======  =========  ======  ==========  ==========  ==========  ==================  =================
 Net      Layer      Straps  Direction   Width (um)  Pitch (um)  Centres             Extent
 =======  =========  ======  ==========  ==========  ==========  ==================  =================
-VSS      TopMetal2  47      horizontal  5.00        60.00       y 23.78 to 2783.78  x 2.40 to 2247.36
-VDD_MOD  TopMetal2  47      horizontal  5.00        60.00       y 33.78 to 2793.78  x 2.40 to 2247.36
-VDD_AON  TopMetal2  48      horizontal  5.00        60.00       y 10.00 to 2803.78  x 2.40 to 2247.36
+VSS      TopMetal2  47      horizontal  10.00       60.00       y 23.78 to 2783.78  x 2.40 to 2247.36
+VDD_MOD  TopMetal2  47      horizontal  10.00       60.00       y 43.78 to 2803.78  x 2.40 to 2247.36
+VDD_AON  TopMetal2  48      horizontal  5.00        60.00       y 10.00 to 2823.78  x 2.40 to 2247.36
 =======  =========  ======  ==========  ==========  ==========  ==================  =================
 
 The southernmost VDD_AON strap (y 10.00 um) ends at x 1,704.40 um. The other straps span
@@ -104,8 +104,8 @@ VDD_MOD  1.2 V    the four partitions, switched by a load switch on the board
 VSS      0 V      both, shared
 =======  =======  ==============================================================
 
-The power is estimated at 333.3 mW at the typical corner and the peak workload (run 010).
-VDD_MOD carries 292 mW of it, 73.1 mW for each partition (run 009), and VDD_AON 40.8 mW.
+The power is estimated at 332.7 mW at the typical corner and the peak workload (run 011).
+VDD_MOD carries 292.0 mW of it, 73.1 mW for each partition, and VDD_AON 40.2 mW.
 The peak workload is the window of the testbench's workload run in which all four channels
 play random symbols at two samples per symbol at full scale (41,581 to 184,449 ns of the
 run's 190,134 ns), and the channels deliver samples throughout it. Glitch power is left
@@ -120,32 +120,34 @@ points. The taps of VDD_MOD and VSS lie only on straps that cross a partition, n
 strap over the channel between two partitions. The current of each tap is the current that
 leaves it in sign-off's static analysis.
 
-.. printed by scripts/ir_map.py build/signoff/cpm_top --config signoff/cpm_top.toml --label "run 010" --rst,
-   in make handoff-reports (run 010)
+.. printed by scripts/ir_map.py build/signoff/cpm_top --config signoff/cpm_top.toml --label "run 011" --rst,
+   in make handoff-reports (run 011)
 
 =======  =========  ======  =======  ============
 Rail     Layer      x (um)  y (um)   Current (mA)
 =======  =========  ======  =======  ============
-VDD_AON  TopMetal2  1961.2  343.78   9.11
-VDD_AON  TopMetal2  1961.2  1063.78  9.07
-VDD_AON  TopMetal2  1961.2  1783.78  8.28
-VDD_AON  TopMetal2  1961.2  2503.78  7.56
-VDD_MOD  TopMetal2  418.8   213.78   54.64
-VDD_MOD  TopMetal2  1256.2  753.78   36.49
-VDD_MOD  TopMetal2  418.8   1173.78  30.61
-VDD_MOD  TopMetal2  1256.2  1653.78  31.11
-VDD_MOD  TopMetal2  418.8   2073.78  35.82
-VDD_MOD  TopMetal2  1256.2  2613.78  55.02
-VSS      TopMetal2  837.5   263.78   46.73
-VSS      TopMetal2  1961.2  683.78   39.54
-VSS      TopMetal2  837.5   1163.78  46.94
-VSS      TopMetal2  1961.2  1643.78  39.30
-VSS      TopMetal2  837.5   2063.78  50.72
-VSS      TopMetal2  1961.2  2603.78  54.49
+VDD_AON  TopMetal2  1961.2  363.78   8.94
+VDD_AON  TopMetal2  1961.2  1083.78  8.67
+VDD_AON  TopMetal2  1961.2  1743.78  8.07
+VDD_AON  TopMetal2  1961.2  2463.78  7.85
+VDD_MOD  TopMetal2  418.8   223.78   55.33
+VDD_MOD  TopMetal2  1256.2  763.78   41.19
+VDD_MOD  TopMetal2  418.8   1183.78  24.41
+VDD_MOD  TopMetal2  1256.2  1663.78  29.60
+VDD_MOD  TopMetal2  418.8   2083.78  42.21
+VDD_MOD  TopMetal2  1256.2  2563.78  50.95
+VSS      TopMetal2  837.5   383.78   49.38
+VSS      TopMetal2  837.5   1043.78  53.74
+VSS      TopMetal2  837.5   1763.78  55.87
+VSS      TopMetal2  837.5   2483.78  53.78
+VSS      TopMetal2  1961.2  683.78   34.87
+VSS      TopMetal2  1961.2  2123.78  29.58
 =======  =========  ======  =======  ============
 
-The taps of each rail carry the rail's load current within 0.2% (34.0 mA on VDD_AON,
-243.3 mA on VDD_MOD, 277.5 mA on VSS). ``scripts/ir_map.py`` also draws a map of each
+The taps of each rail carry the rail's load current within 0.2% (33.5 mA on VDD_AON,
+243.3 mA on VDD_MOD, 277.5 mA on VSS). VDD_MOD's taps sit one over ``u_chan0``, two over
+each of ``u_chan1`` and ``u_chan2`` and one over ``u_chan3``; VSS has one over the centre of
+each partition and two on the column. ``scripts/ir_map.py`` also draws a map of each
 rail's static drop over the die outline, with the taps and the worst node marked.
 
 Static drop
@@ -153,42 +155,41 @@ Static drop
 
 The limit is the specification's 2% of the supply at 1.25 times the peak workload, split
 into 0.8% inside the partition and 0.8% at the top (block specification, section Static IR
-drop). The top's worst drop from the taps at the peak workload (run 010):
+drop). The top's worst drop from the taps at the peak workload (run 011):
 
-.. printed by scripts/ir_map.py, as above (run 010)
+.. printed by scripts/ir_map.py, as above (run 011)
 
-=======  ===============  ============  ===============  ===============
-Rail     Worst drop (mV)  Of 1.2 V (%)  At               x, y (um)
-=======  ===============  ============  ===============  ===============
-VDD_AON  3.00             0.250         cpm_antenna_241  1741.20, 635.04
-VDD_MOD  11.14            0.928         u_chan0          859.40, 360.36
-VSS      15.95            1.329         u_chan3          847.40, 2475.90
-=======  ===============  ============  ===============  ===============
+=======  ===============  ============  ==========  ================
+Rail     Worst drop (mV)  Of 1.2 V (%)  At          x, y (um)
+=======  ===============  ============  ==========  ================
+VDD_AON  2.62             0.219         place7302   1745.73, 657.89
+VDD_MOD  8.36             0.696         u_chan3     859.40, 2475.90
+VSS      5.26             0.439         fanout9221  1744.68, 1379.32
+=======  ===============  ============  ==========  ================
 
-VDD_MOD and VSS are over the top's 0.8%, and their worst nodes are partitions: on VDD_MOD
-11.1 mV at ``u_chan0`` and ``u_chan3`` and 6.1 to 6.2 mV at the middle two, on VSS 15.9 mV
-at ``u_chan3`` and 9.2 to 9.4 mV at the others. Sign-off's analysis draws each
+Every rail is within the top's 0.8%. The worst VDD_MOD node is a partition, ``u_chan3``
+(8.4 mV), whose one tap lies 406 um from its centre. Sign-off's analysis draws each
 partition's current (61 mA) from one node at its centre, which its grid netlist ties to
 every one of the partition's 84 TopMetal1 pin shapes through 1 mOhm, so the current spreads
-over the pins as over an ideal grid inside the partition. The drop therefore lies in the
-top's straps between the taps and the partitions (on VDD_MOD 8.4 mV on average, 11.1 mV at
-worst). The TopMetal2 straps, 5 um wide at a 60 um pitch, were sized for the mean power of
-the whole workload run (101.3 mW, run 008).
+over the pins as over an ideal grid inside the partition, and the drop lies in the top's
+straps between the taps and the partitions. These straps are 10 um wide on VDD_MOD and
+VSS at a 60 um pitch; at 5 um, with no VSS tap over ``u_chan3``, run 010 read 0.93% on
+VDD_MOD and 1.33% on VSS. The worst VSS and VDD_AON nodes now lie in the logic column.
 
 Inside the partition, fed at its pins, the worst drop is 1.03 mV on VDD and 0.70 mV on VSS
-(run 009). The sum of both levels on each rail, scaled to 1.25 times the peak workload:
+(run 011). The sum of both levels on each rail, scaled to 1.25 times the peak workload:
 
-.. printed by scripts/ir_budget.py (top run 010, partition run 009)
+.. printed by scripts/ir_budget.py (top and partition run 011)
 
 =======  ======  ============  ======  ========  =====  ======
 Rail     Top     Partition     Sum     At 1.25x  Limit  Result
 =======  ======  ============  ======  ========  =====  ======
-VDD_AON  0.250%  --            0.250%  0.313%    2%     within
-VDD_MOD  0.928%  0.086% (VDD)  1.014%  1.267%    2%     within
-VSS      1.329%  0.058% (VSS)  1.387%  1.734%    2%     within
+VDD_AON  0.219%  --            0.219%  0.273%    2%     within
+VDD_MOD  0.696%  0.086% (VDD)  0.782%  0.978%    2%     within
+VSS      0.439%  0.058% (VSS)  0.497%  0.621%    2%     within
 =======  ======  ============  ======  ========  =====  ======
 
-Every rail meets the block's 2%, though the top's own share is over on VDD_MOD and VSS.
+Every rail meets the block's 2%, and each level meets its own 0.8%.
 
 Clocks
 ======
@@ -204,16 +205,16 @@ count from the mean clock arrival at the port registers, so they hold for neighb
 registers are clocked at that arrival.
 
 ================================================  ============  ============  ============
-Figure (run 010)                                  Slow          Typical       Fast
+Figure (run 011)                                  Slow          Typical       Fast
 ================================================  ============  ============  ============
-mean arrival at the clk port registers            3.892 ns      2.470 ns      1.698 ns
-largest difference from that mean                 0.182 ns      0.120 ns      0.085 ns
-mean arrival at the clk_cfg port registers        4.108 ns      2.595 ns      1.766 ns
-largest difference from that mean                 0.126 ns      0.095 ns      0.077 ns
-insertion delay, flat over both levels, latest    4.189 ns      not run       1.864 ns
-skew, flat over both levels                       0.482 ns      not run       0.250 ns
-partition clock pins                              2.585 to      not run       1.102 to
-                                                  2.623 ns                    1.162 ns
+mean arrival at the clk port registers            3.393 ns      2.167 ns      1.497 ns
+largest difference from that mean                 0.183 ns      0.120 ns      0.083 ns
+mean arrival at the clk_cfg port registers        3.329 ns      2.108 ns      1.435 ns
+largest difference from that mean                 0.107 ns      0.045 ns      0.027 ns
+insertion delay, flat over both levels, latest    3.677 ns      not run       1.668 ns
+skew, flat over both levels                       0.499 ns      not run       0.289 ns
+partition clock pins                              1.959 to      not run       0.838 to
+                                                  2.138 ns                    0.966 ns
 partition clock pin to its registers and SRAMs    1.219 to      not run       0.560 to
                                                   1.543 ns                    0.705 ns
 ================================================  ============  ============  ============
@@ -285,7 +286,7 @@ asserted after every scan session. Outside scan mode every ``scan_out`` reads 0.
 
 =====================  ==============================
 Chains                 Flops (scan shift simulation,
-                       netlists of runs 010 and 009)
+                       netlists of run 011)
 =====================  ==============================
 0 to 3 (top)           742, 743, 742, 743
 4 to 19 (partitions)   546 or 547 each
@@ -307,7 +308,7 @@ Views
 =====
 
 The hand-off views are written by ``make handoff`` to ``build/cpm_top/views`` from the
-ECO-repaired database of the top. The present views are those of run 010.
+ECO-repaired database of the top. The present views are those of run 011.
 
 .. list-table::
    :header-rows: 1
@@ -324,8 +325,12 @@ ECO-repaired database of the top. The present views are those of run 010.
        and the flow's SPEF
    * - cpm_top.v
      - the final netlist, with the partitions as ``cpm_channel`` instances
+   * - cpm_top_slow.spef, cpm_top_typ.spef, cpm_top_fast.spef
+     - sign-off's extraction of the top's nets at each corner, the parasitics that its
+       timing, power and drop figures use, copied in by ``make signoff``
    * - cpm_top.spef
-     - the flow's extraction of the top's nets (OpenRCX, the kit's nominal rules)
+     - the flow's extraction of the top's nets (OpenRCX, the kit's nominal rules), which the
+       timing models use
    * - cpm_top_func.sdc, cpm_top_standby.sdc, cpm_top_shift.sdc
      - the mode's constraints, read on the final database and written with every budget
        resolved
@@ -333,33 +338,23 @@ ECO-repaired database of the top. The present views are those of run 010.
 The timing models carry the routed clock tree with no derate, uncertainty or driving cell,
 which the chip's constraints add. Their clock tree path gives the insertion delay from the
 ``clk`` pin. The netlist needs the partition's own netlist for ``cpm_channel``, which is
-written with the partition's other views to ``build/cpm_channel/views``.
+written with the partition's other views, its SPEF for each corner from sign-off's
+extraction included, to ``build/cpm_channel/views``.
 
 Limits and open items
 =====================
 
-The block is not signed off. The partition gives SIGNOFF PASS at the peak workload in
-run 009. The top's sign-off (run 010) meets setup and hold in every mode and at every
-corner, and ends with::
+The block is signed off. Run 011, one ``make signoff`` in a fresh clone, ends both levels'
+sign-off with::
 
-  SIGNOFF FAIL cpm_top (not signed off): 27 passed; failed: antenna; open: ir, electrical; not applicable: frozen, rebuilt, faults, record
+  SIGNOFF PASS cpm_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS cpm_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-Two items are open:
-
-* Capacitance is over the limit on one pin in every mode at the slow corner. The pin is
-  ``output309/X``, the flow's port buffer (``sg13g2_buf_1``) of ``cfg_irq``, which is
-  placed beside its driver 767 um from the port and sees 301.2 fF against 300 fF.
-* The static drop at the peak workload is over the top's 0.8% on VDD_MOD (0.93%) and VSS
-  (1.33%), though the sum of both levels meets the block's 2% at 1.25 times that workload
-  on every rail (1.73% worst). The drop lies in the top's TopMetal2 straps between the taps
-  and the partitions (see Static drop).
-
-The antenna check finds no net over a rule (``0 nets break an antenna rule``). It fails
-only because sign-off's list of pending items still held a row for antennas, which nothing
-failed under, and that row has since been taken out of the list. Slew and port buffers
-pass in run 010. Of the project's own scripts, the flat clock skew (0.482 ns against
-0.6 ns, see Clocks) and the floorplan check of the top's final database pass on run 010
-as well.
+and every script of the project passed on its final databases: the floorplan check, scan
+shift of all 20 chains, the power-cycle simulation, flat timing, clock insertion and skew,
+the latency measurement, the UPF check and the four-state reset simulation. ``signoff run
+--release`` passed at both levels on the same databases (cpm_channel 30 checks passed,
+cpm_top 31).
 
 These limits apply to the figures in this note:
 
@@ -370,7 +365,11 @@ These limits apply to the figures in this note:
 * The partition's LEF carries no antenna figures for its inputs, so sign-off does not judge
   the wires that cross a partition's edge. The top places a diode beside each partition
   input pin and beside each of its gates that a partition output drives (1,308 diodes in
-  run 010).
+  run 011). The kit's antenna deck with its diode credit taken out, run on run 011's GDS
+  with the partitions merged, marks seven gates over the cumulative ratio of 200: three in
+  the top (200.9 to 204.5) and four inside the partition (203.8 to 262.5, in each of the
+  four instances). Sign-off's antenna check passes at both levels; the gate at 262.5 is
+  open (see the README's open items).
 * Insertion delay and skew over both levels were not run at the typical corner.
 * The timing models and the SPEF of the views come from the flow's extraction at nominal
   RC, and the figures of this note from sign-off's extraction at each corner.

@@ -427,9 +427,13 @@ against the partition's east edge and its output registers against the die's eas
 where channel c's ``dac_*`` pins lie. The AXI4-Lite slave, the global registers and the
 power-state controller sit at the south end of the column, next to the control port on
 the south edge. The top uses every layer. Its power grid is a TopMetal2 (horizontal) and
-TopMetal1 (vertical) mesh. VDD_MOD and VSS straps drop onto the partitions' TopMetal1 pins,
-and VDD_AON serves the column. The supply taps are on TopMetal2: six VDD_MOD over the
-partitions, four VDD_AON over the column and six VSS.
+TopMetal1 (vertical) mesh at a 60 um pitch. VDD_MOD and VSS straps drop onto the
+partitions' TopMetal1 pins, and VDD_AON serves the column. The supply taps are on
+TopMetal2: six VDD_MOD spread down the partitions (one over ``u_chan0`` and ``u_chan3``,
+two over each of the middle two), one VSS over each partition and two on the column, and
+four VDD_AON on the column. A partition's current enters from its one or two taps along the
+strap that carries them, so the VDD_MOD and VSS straps are 10 um wide and the VDD_AON
+straps, which feed only the column, 5 um.
 
 Clock budget
 ------------
@@ -494,15 +498,15 @@ Sizes
 -----
 
 The first estimates were made before synthesis. The measured sizes count every placed cell
-but fill, the SRAMs included, in the final databases of runs 009 and 010.
+but fill, the SRAMs included, in the final databases of run 011.
 
 ==============  =============================================  =============  ==============
 Level           Contents                                       First          Measured
                                                                estimate
 ==============  =============================================  =============  ==============
 cpm_channel     four lanes, four RM_IHPSG13_1P_256x64 SRAMs    about 17,000   31,225
-cpm_top         own logic, four RM_IHPSG13_1P_256x32 SRAMs     about 10,000   24,205
-whole block     four partitions and the top, 20 SRAMs          about 78,000   149,105
+cpm_top         own logic, four RM_IHPSG13_1P_256x32 SRAMs     about 10,000   24,076
+whole block     four partitions and the top, 20 SRAMs          about 78,000   148,976
 ==============  =============================================  =============  ==============
 
 The partition synthesizes to 25,888 cells, and scan flops, a tie cell for every flop

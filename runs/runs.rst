@@ -8,7 +8,9 @@ uncertainty, scan flops and clock gates in, and ideal clocks before the clock tr
 and TNS count only negative slack, so a met run shows 0 with its worst slack beside it.
 Hold, overflow and DRC are first measured after the clock tree and global routing. From
 run 005 on, rows marked sign-off are sign-off's extraction at every corner; the top's DRC
-count of run 007 is of its GDS from before the ECO. The top's cells count every placed
+count of run 007 is of its GDS from before the ECO. Rows "ECO in" of run 011 are the
+round's own timing on sign-off's extraction of the routing it starts from, with the flow's
+constraints, which leave the scan enable free: they are not sign-off's figures. The top's cells count every placed
 instance but fill, its partitions and SRAMs included.
 
 ===  ===========  =============  ===========  =========  =========  ========  ===  ========  ==================
@@ -41,6 +43,17 @@ Run  Level        Stage          Worst slack  TNS        Hold       Overflow  DR
 010  cpm_top      GDS, flow      +0.105 ns    0          -0.014 ns  0         0    --        --
 010  cpm_top      sign-off       -0.269 ns    -0.46 ns   +0.001 ns  0         --   --        --
 010  cpm_top      ECO, sign-off  +0.150 ns    0          +0.040 ns  0         0    24,209    397,671 um2
+011  cpm_channel  clock tree     +0.053 ns    0          +0.100 ns  --        --   --        --
+011  cpm_channel  global route   -0.078 ns    -0.11 ns   +0.089 ns  0         --   --        --
+011  cpm_channel  GDS, flow      +0.167 ns    0          +0.037 ns  0         0    --        --
+011  cpm_channel  ECO in         -0.108 ns    -0.37 ns   +0.028 ns  0         --   --        --
+011  cpm_channel  ECO, sign-off  +0.061 ns    0          +0.041 ns  0         0    31,225    411,960 um2
+011  cpm_top      clock tree     -0.010 ns    -0.01 ns   +0.085 ns  --        --   --        --
+011  cpm_top      global route   -0.284 ns    -0.28 ns   +0.049 ns  0         --   --        --
+011  cpm_top      GDS, flow      +0.063 ns    0          -0.062 ns  0         0    --        --
+011  cpm_top      ECO in         -0.375 ns    -5.24 ns   -0.063 ns  0         --   --        --
+011  cpm_top      ECO 2 in       -0.278 ns    -7.00 ns   -0.044 ns  0         --   --        --
+011  cpm_top      ECO, sign-off  +0.081 ns    0          +0.032 ns  0         0    24,076    395,643 um2
 ===  ===========  =============  ===========  =========  =========  ========  ===  ========  ==================
 
 Records:
@@ -60,31 +73,36 @@ Records:
   the peak workload (runs/009-channel-resign.rst)
 * 010: the top rebuilt against run 009's views with a fix for each class that run 008 left
   open (runs/010-top-closure-by-class.rst)
+* 011: both levels from a clean checkout in one ``make signoff``, SIGNOFF PASS at both
+  levels and release 1.0 (runs/011-clean-signoff.rst)
 
 Stage times
 ===========
 
-Wall time of each stage on this machine (15 cores), from the flow's logs and the sign-off
-command's report. The flow ran at 8 threads. The partition's stages up to its finish are
-those of run 005, which run 009 kept. A clean ``make signoff`` runs the partition's
-sign-off beside the top's flow, so its time adds nothing to the total.
+Wall time of each stage of run 011, one clean ``make signoff`` on this machine (15 cores),
+from the flow's logs and make's stamps. The flow ran at 8 threads. The partition's
+sign-off runs beside the top's flow, so its time adds nothing to the total of 3 h 52 min.
 
-===============  ==================  ==================
-Stage            cpm_channel         cpm_top (run 010)
-===============  ==================  ==================
-synthesis        16 s                12 s
-floorplan        24 s                22 s
-placement        10 min 13 s         3 min 55 s
-clock tree       2 min 18 s          1 min 43 s
-global route     4 min 59 s          44 min 45 s
-detailed route   32 min 32 s         33 min 24 s
-finish           1 min 55 s          2 min 14 s
-ECO              11 min 24 s         11 min
-antenna stage    --                  10 min
-views            1 min 30 s          1 min 34 s
-sign-off         34 min 53 s (-j 4)  37 min 8 s (-j 12)
-===============  ==================  ==================
+==============================  ===============  ===============
+Stage                           cpm_channel      cpm_top
+==============================  ===============  ===============
+synthesis                       16 s             14 s
+floorplan                       25 s             22 s
+placement                       5 min 37 s       3 min 35 s
+clock tree                      1 min 53 s       1 min 18 s
+global route                    3 min 12 s       48 min 2 s
+detailed route                  26 min 24 s      38 min 47 s
+finish                          1 min 45 s       2 min 2 s
+ECO, first round                13 min 22 s      14 min 6 s
+ECO, second round               --               12 min 54 s
+views                           1 min 14 s       1 min 20 s
+sign-off                        30 min 55 s      36 min 48 s
+                                (-j 4)           (-j 12)
+own scripts                     --               17 min 37 s
+``signoff run --release``       11 min (-j 4)    15 min 13 s (-j 12)
+==============================  ===============  ===============
 
-The top's global route holds the flow's five rounds of antenna repair (17 minutes) and the
-second balancing of the clock groups with a repair at 30% margin (11 minutes). The own
-scripts of ``make signoff-scripts`` take about 11 minutes in all.
+The top's global route holds the flow's rounds of antenna repair and the second balancing
+of the clock groups. Its first ECO round holds the antenna stage; its second, sign-off's
+extraction, the ECO, the TopMetal2 clearing, the antenna stage, the report and the GDS.
+The release runs followed the run and are not in its total.

@@ -17,16 +17,16 @@ cpm_channel,wire_length_um,1.64591e+06
 cpm_top,bench_channel_msps,560.07
 cpm_top,bench_peak_end_ns,184449
 cpm_top,bench_peak_start_ns,41581
-cpm_top,cell_area_um2,397671
+cpm_top,cell_area_um2,395643
 cpm_top,core_area_um2,6.339e+06
 cpm_top,die_area_um2,6.37587e+06
 cpm_top,excepted_endpoints,7510
 cpm_top,exceptions,10
-cpm_top,hold_slack_ns,0.039847
+cpm_top,hold_slack_ns,0.031652
 cpm_top,max_delays_ns,47.142
 cpm_top,period_ns,7.142
-cpm_top,power_mw,333.259
-cpm_top,setup_slack_ns,0.150263
+cpm_top,power_mw,332.678
+cpm_top,setup_slack_ns,0.081058
 cpm_top,synth_cells,18535
 cpm_top,timed_endpoints,30437
-cpm_top,wire_length_um,1.88062e+06
+cpm_top,wire_length_um,1.87778e+06

@@ -9,58 +9,66 @@ placed four times on the switched rail VDD_MOD, and the top level `cpm_top` hold
 AXI4-Lite control port, the playback memories and sequencers, the power-state controller,
 the isolation clamps and the output registers on VDD_AON.
 
-![cpm_top after its ECO (run 010): the four partitions in green on the west, the playback SRAMs in olive and the top's cells in cyan in the logic column](runs/img/cpm_top_blocks.png)
+![cpm_top after its ECO (run 011): the four partitions in green on the west, the playback SRAMs in olive and the top's cells in cyan in the logic column](runs/img/011_cpm_top_blocks.png)
 
-The block is **not signed off**. `cpm_channel` gives SIGNOFF PASS at the peak workload
-(run 009). `cpm_top` (run 010) meets setup and hold at every corner in every mode, LVS,
-DRC, antennas, equivalence, crossings and the rest of the command's checks, and is open on
-two: the static drop on VDD_MOD and VSS at the peak workload, and one pin over its
-capacitance limit. The figures below come from the layout of commit d7d9883, built and
-signed off piecewise in one working tree; a clean `make signoff` of that commit has not
-been run, so release 1.0 is not made.
+**Release 1.0, signed off.** One `make signoff` in a fresh clone of commit 7df3280 with an
+empty build folder (run 011, 3 h 52 min on this machine) built both levels from the
+committed files and gave `SIGNOFF PASS cpm_channel: 29 passed` and `SIGNOFF PASS cpm_top:
+30 passed`, each in one full `signoff run` over the modes func, standby and shift, and every
+own script passed. `signoff run --release` then passed at both levels on that run's
+databases (30 and 31 checks). Release 1.0 is the commit that records run 011 (its
+figures in runs/signoff.csv, its record runs/011-clean-signoff.rst); it changes only
+documents and records against 7df3280, so its build is run 011's. The figures below are
+run 011's unless another run is named.
 
 ## Targets and results
 
-Figures name the run that made them (runs/runs.rst). Timing is sign-off's, from its own
-extraction at each corner, unless marked.
+Figures name the run that made them (runs/runs.rst). Run 011 is one `make signoff` in a
+fresh clone (runs/011-clean-signoff.rst). Timing is sign-off's, from its own extraction at
+each corner, unless marked.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clock period, slow corner | 7.142 ns | met: cpm_channel +0.061 ns, cpm_top +0.150 ns; flat over both levels +0.084 ns | runs 009, 010 |
-| hold, every corner | 0 ns at least | met: cpm_channel +0.041 ns, cpm_top +0.040 ns; flat +0.035 ns | runs 009, 010 |
+| clock period, slow corner | 7.142 ns | met: cpm_channel +0.061 ns, cpm_top +0.081 ns; flat over both levels +0.081 ns | run 011 |
+| hold, every corner | 0 ns at least | met: cpm_channel +0.041 ns, cpm_top +0.032 ns; flat +0.032 ns | run 011 |
 | channel rate | 560 MS/s at least | 560.07 MS/s | testbench run `workload` |
 | playback read to first sample | 20 cycles at most, fixed | 16, measured at the sequencer's SRAM port; trigger to first sample 21 | `make test-latency` |
-| insertion delay from clk, flat | 5.1 ns at most | 4.189 ns at the slow corner, 1.864 ns at the fast corner | run 010, `make clock-insertion` |
-| clock skew, flat over both levels | 0.6 ns at most | 0.482 ns at the slow corner, 0.250 ns at the fast corner | run 010, `make clock-insertion` |
-| static IR drop | 2% at 1.25 times the peak workload, 0.8% a level | cpm_channel 0.086%; cpm_top VDD_AON 0.25%, VDD_MOD 0.93% and VSS 1.33% (open); the sum of both levels at 1.25 times is 1.73% at most | runs 009, 010 |
-| slew, capacitance, fanout | the kit's limits | cpm_channel met; cpm_top one pin over its capacitance limit, 301.2 fF against 300 fF (open) | runs 009, 010 |
-| DRC, LVS, antennas | none | cpm_channel none; cpm_top DRC clean in the same run (partitions and SRAMs as black boxes), LVS clean, no antenna net | runs 009, 010 |
-| outline | 1,110,000 um2 a partition, 6,450,000 um2 the block | 1,104,360 um2; 6,375,870 um2 (2,250 x 2,834 um, aspect ratio 1.26) | runs 009, 010 |
-| placed cells | about 78,000 (17,000 a partition, 10,000 top) | 149,105 (31,225 a partition, 24,205 top), SRAMs included | runs 009, 010 |
-| SRAMs | 20 | 20 | run 010 |
+| insertion delay from clk, flat | 5.1 ns at most | 3.677 ns slow, 1.668 ns fast | run 011, `make clock-insertion` |
+| clock skew, flat over both levels | 0.6 ns at most | 0.499 ns slow, 0.289 ns fast | run 011, `make clock-insertion` |
+| static IR drop | 2% at 1.25 times the peak workload, 0.8% a level | cpm_channel 0.086%; cpm_top VDD_AON 0.22%, VDD_MOD 0.70%, VSS 0.44% (0.8% a level); the sum of both levels at 1.25 times is 0.98% (VDD_MOD) at most | run 011 |
+| slew, capacitance, fanout | the kit's limits | met at both levels | run 011 |
+| DRC, LVS, antennas | none | none at both levels in sign-off; the top's DRC with the partitions and SRAMs as black boxes; a stricter antenna reading outside sign-off is open (Open items) | run 011 |
+| outline | 1,110,000 um2 a partition, 6,450,000 um2 the block | 1,104,360 um2; 6,375,870 um2 (2,250 x 2,834 um, aspect ratio 1.26) | run 011 |
+| placed cells | about 78,000 (17,000 a partition, 10,000 top) | 148,976 (31,225 a partition, 24,076 top), SRAMs included | run 011 |
+| SRAMs | 20 | 20 | run 011 |
 | partition utilization at floorplan | 53% | 52.2% | run 002 |
-| channels between partitions | 40 um at most | 39.9 um | run 010, floorplan check |
-| power at the peak workload | -- | 333.3 mW (VDD_MOD 292 mW, VDD_AON 40.8 mW), typical corner | run 010 |
+| channels between partitions | 40 um at most | 39.9 um | run 011, floorplan check |
+| power at the peak workload | -- | 332.7 mW (VDD_MOD 292.0 mW, VDD_AON 40.2 mW), typical corner, an estimate without glitch power | run 011 |
 | coverage, lines and branches | 90% | cpm_top 99.5% and 99.4%, cpm_channel 99.5% and 99.5% | CI |
 | mutants caught | 26 of 30, 14 of 20 in control | cpm_top 26 and 18, cpm_channel 28 and 19 | CI |
 
-The project's own scripts pass on the final netlists of runs 009 and 010: flat timing,
-clock insertion and skew, the scan shift of all 20 chains, the power-cycle simulation of
-both levels' netlists (run 010's top with run 009's partition in each of its four
-partitions) with its five failing cases, the latency measurement, the floorplan check of
-both levels, the UPF check and the four-state reset simulation.
+Own scripts on run 011's final databases, all passed: the floorplan check of both levels,
+scan shift of all 20 chains (11,718 flops of the top's netlist with the partitions, 2,187
+of the partition's), the power-cycle simulation of both netlists (33 checks) with its
+failing cases, flat timing over both levels in all three modes at the slow and fast
+corners, clock insertion and skew, the latency measurement, the UPF check and the
+four-state reset simulation (19 checks). The bad inputs of the scan, power-cycle, flat
+timing, clock insertion, latency and UPF checks failed in the same run; those of the
+floorplan check and the reset simulation fail in CI.
 
 ## Open items
 
-Each stands in signoff/pending with its figure.
+Nothing that sign-off or the project's scripts judge is open; signoff/pending is empty.
+One finding of a check outside them is open:
 
-* cpm_top static drop at the peak workload (333.3 mW): VSS 1.33% and VDD_MOD 0.93%
-  against the top's 0.8%. The TopMetal2 straps were sized for the workload run's mean
-  power, a third of the peak; the drop lies in those straps between the taps and the
-  partitions, and wider straps come next.
-* cpm_top capacitance: the flow's port buffer of `cfg_irq` stands beside its driver, 767 um
-  from the port, and sees 301.2 fF against 300 fF. The next run places every port buffer at
-  its port.
+* The kit's antenna deck with its diode credit taken out (the stricter reading, run once by
+  hand on run 011's GDS with the partitions merged, 18 minutes; not part of `make`) marks
+  seven gates over the cumulative ratio of 200 (rule Ant.b): three in the top's column at
+  200.9 to 204.5 and four inside the partition, in each of its four instances, at 203.8,
+  206.2, 219.5 and 262.5. Sign-off's antenna check passes at both levels. The gate at
+  262.5, on Metal1 to Metal4 at (1203.1, 586.3) in the partition, is beyond the 220 that
+  this reading lets stand; it needs a diode or a layer change in the partition's flow, and a
+  new run of both levels.
 
 Known weaknesses, not failures:
 
@@ -68,13 +76,17 @@ Known weaknesses, not failures:
   DRC on its own), and the deck's density rules are not run, since the block carries no
   metal fill; density is checked at chip level after fill.
 * The partition's inputs have no antenna figures in its LEF, so the command does not judge
-  the wires that cross a partition's edge; the top puts a diode beside each of them.
-  The kit's antenna deck with its diode credit taken out, run once by hand on the top's
-  final GDS (run 010, partitions flat), marks five gates, four inside `u_chan0` and one in
-  the column, at ratios up to 190; it is not part of `make` and was not analysed further.
-* The clock balancing overshoots by up to half a pad in each step and the next step chases
-  it, so the partitions' clock pins are at 2.59 to 2.62 ns from `clk`, over the plan's
-  2.5 ns for that segment (the total is within its 4.3 ns).
+  the wires that cross a partition's edge; the top puts a diode beside each of them
+  (1,308 in run 011).
+* The top routes signals on TopMetal2 and the second ECO round takes them off again (three
+  nets in run 011), because the router does not know the kit's wide-metal spacing there
+  (TM2.bR). Limiting the top's routing to TopMetal1 from the start needs a run of its own.
+* The ECO rounds time their repairs on sign-off's extraction of the previous routing, so a
+  net that a round splits keeps the whole net's parasitics until the next round; this is
+  why the top runs two rounds. The partition runs one, and its sign-off passed.
+* `signoff run --release` left the kit's extra DRC rules out at both levels (a release of
+  over 10,000 cells: 590 rules); the `--record` run of the same databases ran all 862 and
+  passed.
 * The command's testbench may not look inside the design, so three mutants of the top's
   input gating (11, 13 and 109) survive its mutant run; the power-cycle simulation catches
   all three on copies of the RTL (`tests/cases/power_cycle_mutants.sh`). Mutants 3, 15 and
@@ -89,7 +101,7 @@ Known weaknesses, not failures:
 
 The RTL is frozen at commit f95822c, the last change to rtl/, which ended the top's scan
 chains at gates enabled by scan_mode. After it, an RTL change needs a reason from a
-report, a review or a failing test. Runs 005 to 010 called for none: their misses are in
+report, a review or a failing test. Runs 005 to 011 called for none: their misses are in
 the layout and its flow.
 
 ## Documents
@@ -105,18 +117,20 @@ the layout and its flow.
 
 ## Building
 
-`make` builds both levels from the committed files to GDS, with an ECO round on each
-against sign-off's extraction, and writes the hand-off views (GDS, LEF, Liberty for each
-corner, netlist, SPEF and an SDC for each mode) to `build/cpm_top/views`. A stage runs
-again only when the content of what it reads changes. `make signoff` then runs `signoff
+`make` builds both levels from the committed files to GDS, with ECO rounds against
+sign-off's extraction (one on the partition, two on the top), and writes the hand-off
+views (GDS, LEF, Liberty for each corner, netlist, SPEF and an SDC for each mode) to
+`build/cpm_top/views`. A stage runs again only when the content of what it reads changes. `make signoff` then runs `signoff
 run` on both levels and the project's own scripts on the final databases: the floorplan
 check, the scan shift simulation of every chain at both levels (`make test-scan`), the
 power-cycle simulation of both levels' netlists (`make test-power-cycle`), flat timing and
 the clock insertion and skew over both levels (`make flat-timing`, `make clock-insertion`),
 the latency measurement (`make test-latency`), the UPF check (`make check-upf`) and the
-four-state reset simulation. The partition's sign-off runs beside the top's flow. From the
-stage times of runs 009 and 010 (runs/runs.rst) a clean run takes about four and a half
-hours on this machine, at 8 threads for the flow. `make handoff-reports` then writes the
+four-state reset simulation. The partition's sign-off runs beside the top's flow. Run 011, a
+clean `make signoff SIGNOFF_ARGS=--record` at 8 threads for the flow, 4 for the
+partition's sign-off and 12 for the top's, took 3 h 52 min on this machine (15 cores);
+runs/runs.rst gives each stage's time. `signoff run --release` takes another 11 minutes for
+the partition and 15 for the top. `make handoff-reports` then writes the
 pin table, the drop map and tap currents of each rail, and the drop of both levels against
 the block's 2% (build/handoff_reports); `make stage-times` prints each flow step's wall
 time.
