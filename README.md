@@ -16,8 +16,8 @@ empty build folder (run 011, 3 h 52 min on this machine) built both levels from 
 committed files and gave `SIGNOFF PASS cpm_channel: 29 passed` and `SIGNOFF PASS cpm_top:
 30 passed`, each in one full `signoff run` over the modes func, standby and shift, and every
 own script passed. `signoff run --release` then passed at both levels on that run's
-databases (30 and 31 checks). Release 1.0 is the commit that records run 011 (its
-figures in runs/signoff.csv, its record runs/011-clean-signoff.rst); it changes only
+databases (30 and 31 checks). Release 1.0 is commit 904bd6d, which records run 011
+(its figures in runs/signoff.csv, its record runs/011-clean-signoff.rst); it changes only
 documents and records against 7df3280, so its build is run 011's. The figures below are
 run 011's unless another run is named.
 
