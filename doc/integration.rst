@@ -368,8 +368,9 @@ These limits apply to the figures in this note:
   run 011). The kit's antenna deck with its diode credit taken out, run on run 011's GDS
   with the partitions merged, marks seven gates over the cumulative ratio of 200: three in
   the top (200.9 to 204.5) and four inside the partition (203.8 to 262.5, in each of the
-  four instances). Sign-off's antenna check passes at both levels; the gate at 262.5 is
-  open (see the README's open items).
+  four instances). Six of them lie inside the kit's SRAM macros, at gates that the
+  routing to the macros' pins reaches. Sign-off's antenna check passes at both levels; the
+  gate at 262.5 is open (see the README's open items).
 * Insertion delay and skew over both levels were not run at the typical corner.
 * The timing models and the SPEF of the views come from the flow's extraction at nominal
   RC, and the figures of this note from sign-off's extraction at each corner.

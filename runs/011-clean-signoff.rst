@@ -196,8 +196,14 @@ cpm_top      1958.8, 618.5     Metal1 to Metal4  202.2
 cpm_top      1816.3, 466.5     Metal1 to Metal4  200.9
 ===========  ================  ================  ============
 
-The partition's gates lie in each of its four instances. The one at 262.5 is open. The
-last of the top's lies in the flop ``u_slice0/u_bank/rdata[29]``.
+The partition's gates lie in each of its four instances. Six of the seven gates lie inside
+the kit's SRAM macros: the partition's in the SRAMs of ``g_lane[1]`` (the first two),
+``g_lane[3]`` and ``g_lane[2]``, the top's first two in the playback SRAMs of
+``u_slice3`` and ``u_slice0``. The same reading of the bare macros, from the kit's GDS,
+marks nothing, so the metal that tips these gates over is the routing to the macros' pins,
+which the router and sign-off judge by the gate area that the SRAM's LEF gives each input
+pin. The last of the top's lies in the flop ``u_slice0/u_bank/rdata[29]``. The gate at
+262.5 is open; which pin's net reaches it was not traced.
 
 Stage times
 ===========

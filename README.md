@@ -65,10 +65,13 @@ One finding of a check outside them is open:
   hand on run 011's GDS with the partitions merged, 18 minutes; not part of `make`) marks
   seven gates over the cumulative ratio of 200 (rule Ant.b): three in the top's column at
   200.9 to 204.5 and four inside the partition, in each of its four instances, at 203.8,
-  206.2, 219.5 and 262.5. Sign-off's antenna check passes at both levels. The gate at
-  262.5, on Metal1 to Metal4 at (1203.1, 586.3) in the partition, is beyond the 220 that
-  this reading lets stand; it needs a diode or a layer change in the partition's flow, and a
-  new run of both levels.
+  206.2, 219.5 and 262.5. Six of the seven lie inside the kit's SRAM macros; the same
+  reading of the bare macros marks nothing, so the routing to their pins tips them over.
+  The router and sign-off judge those pins by the gate area of the SRAM's LEF, and sign-off's
+  antenna check passes at both levels. The gate at 262.5, on Metal1 to Metal4 inside
+  `g_lane[1]`'s SRAM at (1203.1, 586.3) in the partition, is beyond the 220 that this
+  reading lets stand; it needs a diode at the pin whose net reaches it, found by tracing
+  the gate in the merged GDS, and a new run of both levels.
 
 Known weaknesses, not failures:
 
