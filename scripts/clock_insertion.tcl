@@ -176,6 +176,7 @@ if {$::env(CLOCK_ESTIMATE)} {
 }
 lappend lines $title
 lappend lines [format "%-20s %6s %9s %9s %9s %9s  %s" group pins earliest mean latest skew "earliest and latest pin"]
+set figures {}
 foreach group [concat [lsort [lsearch -all -inline -not [dict keys $groups] all]] all] {
   set sinks [lsort -real -index 0 [dict get $groups $group]]
   set times [lmap sink $sinks {lindex $sink 0}]
@@ -184,6 +185,8 @@ foreach group [concat [lsort [lsearch -all -inline -not [dict keys $groups] all]
   lassign [lindex $sinks end] latest late_pin
   lappend lines [format "%-20s %6d %9.3f %9.3f %9.3f %9.3f  %s, %s" $group [llength $sinks] \
     $earliest $mean $latest [expr {$latest - $earliest}] $early_pin $late_pin]
+  lappend figures [join [list group $group [llength $sinks] [format %.3f $earliest] [format %.3f $mean] \
+    [format %.3f $latest] [format %.3f [expr {$latest - $earliest}]]] \t]
 }
 foreach partition $partitions {
   set locals {}
@@ -194,10 +197,14 @@ foreach partition $partitions {
   }
   set line [format "%-20s from its clk pin %.3f to %.3f ns (budget 1.8 ns)" $partition \
     [tcl::mathfunc::min {*}$locals] [tcl::mathfunc::max {*}$locals]]
+  set pin_arrival -
   if {$top_nets eq "propagated"} {
     append line [format ", clk pin at %.3f ns (budget 2.5 ns)" [dict get $origin $partition]]
+    set pin_arrival [format %.3f [dict get $origin $partition]]
   }
   lappend lines $line
+  lappend figures [join [list partition $partition $pin_arrival [format %.3f [tcl::mathfunc::min {*}$locals]] \
+    [format %.3f [tcl::mathfunc::max {*}$locals]]] \t]
 }
 
 set sinks [lsort -real -index 0 [dict get $groups all]]
@@ -205,12 +212,18 @@ lassign [lindex $sinks 0] earliest early_pin
 lassign [lindex $sinks end] latest late_pin
 set skew [expr {$latest - $earliest}]
 set verdicts {}
-lappend verdicts [format "%s insertion %.3f ns (at most %s) at %s" \
-  [expr {$latest <= $::env(CLOCK_MAX_INSERTION) ? "PASS" : "FAIL"}] $latest $::env(CLOCK_MAX_INSERTION) $late_pin]
+set state [expr {$latest <= $::env(CLOCK_MAX_INSERTION) ? "PASS" : "FAIL"}]
+lappend verdicts [format "%s insertion %.3f ns (at most %s) at %s" $state $latest $::env(CLOCK_MAX_INSERTION) $late_pin]
+lappend figures [join [list check "insertion, at most $::env(CLOCK_MAX_INSERTION) ns" $state [format %.3f $latest]] \t]
+set state [expr {$skew <= $::env(CLOCK_MAX_SKEW) ? "PASS" : "FAIL"}]
 lappend verdicts [format "%s skew %.3f ns (at most %s), %s at %.3f ns to %s at %.3f ns" \
-  [expr {$skew <= $::env(CLOCK_MAX_SKEW) ? "PASS" : "FAIL"}] $skew $::env(CLOCK_MAX_SKEW) $early_pin $earliest $late_pin $latest]
-lappend verdicts [format "%s clock pins without a clock: %d%s" [expr {[llength $unclocked] ? "FAIL" : "PASS"}] \
+  $state $skew $::env(CLOCK_MAX_SKEW) $early_pin $earliest $late_pin $latest]
+lappend figures [join [list check "skew, at most $::env(CLOCK_MAX_SKEW) ns" $state [format %.3f $skew]] \t]
+set state [expr {[llength $unclocked] ? "FAIL" : "PASS"}]
+lappend verdicts [format "%s clock pins without a clock: %d%s" $state \
   [llength $unclocked] [expr {[llength $unclocked] ? ", first [lindex $unclocked 0]" : ""}]]
+lappend figures [join [list check "clock pins without a clock" $state [llength $unclocked]] \t]
+save $reports/figures.txt "[join $figures \n]\n"
 if {$spef_misses} {
   lappend lines "note: $spef_misses SPEF names are not in the netlists"
 }

@@ -44,9 +44,17 @@ while [ $# -gt 0 ]; do
     --top-netlist) top_netlist=$2 ;;
     --top-spef-slow) top_spef_slow=$2 ;;
     --top-spef-fast) top_spef_fast=$2 ;;
+    --top-signoff)
+      top_netlist=$2/layout/final.v
+      top_spef_slow=$2/parasitics/slow_1p08V_125C.spef
+      top_spef_fast=$2/parasitics/fast_1p32V_m40C.spef ;;
     --channel-netlist) channel_netlist=$2 ;;
     --channel-spef-slow) channel_spef_slow=$2 ;;
     --channel-spef-fast) channel_spef_fast=$2 ;;
+    --channel-signoff)
+      channel_netlist=$2/layout/final.v
+      channel_spef_slow=$2/parasitics/slow_1p08V_125C.spef
+      channel_spef_fast=$2/parasitics/fast_1p32V_m40C.spef ;;
     --channel-lib) channel_lib=$2 ;;
     --modes) modes=$2 ;;
     --corners) corners=$2 ;;

@@ -6,6 +6,7 @@ cd "$(dirname "$0")/../.."
 
 netlist=build/signoff/cpm_channel/layout/final.v
 spef=build/signoff/cpm_channel/parasitics/slow_1p08V_125C.spef
+work=build/tests/clock_insertion_bad_input
 while [ $# -gt 0 ]; do
   case $1 in
     --signoff)
@@ -13,10 +14,14 @@ while [ $# -gt 0 ]; do
       spef=build/signoff/cpm_channel/parasitics/slow_1p08V_125C.spef ;;
     --channel-netlist) netlist=$2; shift ;;
     --channel-spef-slow) spef=$2; shift ;;
+    --channel-signoff)
+      netlist=$2/layout/final.v
+      spef=$2/parasitics/slow_1p08V_125C.spef
+      shift ;;
+    --out) work=$2/bad_input; shift ;;
   esac
   shift
 done
-work=build/tests/clock_insertion_bad_input
 mkdir -p $work
 
 awk -v moved=$work/moved.txt '
