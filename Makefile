@@ -321,9 +321,8 @@ $(TOP)/eco2.done: $(TOP)/eco2.hash $(TOP)/eco.done
 # for each mode
 TOP_VIEWS_DIR = $(TOP)/views
 
-.PHONY: cpm_top-views handoff
+.PHONY: cpm_top-views
 cpm_top-views: $(TOP)/views.done
-handoff: $(TOP)/views.done
 
 $(TOP)/views.hash: $(TOP)/eco2.hash FORCE
 	$(call update_hash,--config flow/cpm_top/config.mk --stage views --after $< flow/scripts/write_views.tcl flow/scripts/write_mode_sdc.tcl $(TOP_SDC))
@@ -342,6 +341,101 @@ $(TOP)/views.done: $(TOP)/views.hash $(TOP)/eco2.done
 	cp $(TOP_ECO)/6_final.gds $(TOP_VIEWS_DIR)/cpm_top.gds
 	cp $(TOP_ECO)/6_final.v $(TOP_VIEWS_DIR)/cpm_top.v
 	cp $(TOP_ECO)/6_final.spef $(TOP_VIEWS_DIR)/cpm_top.spef
+	cp $< $@
+
+# release 1.1: antenna diodes on release 1.0's routed databases, in a flow variant of their
+# own at each level. A gate's ratio counts its macro's own metal, which check_antennas leaves
+# out, and every gate over ANTENNA_ECO_RATIO gets a diode beside it
+ANTENNA_ECO_RATIO = 180
+ANTENNA_SCRIPTS = flow/scripts/antenna_eco.tcl flow/scripts/antenna_gates.tcl
+CHANNEL_ANTENNA = $(CHANNEL)/results/ihp-sg13g2/cpm_channel/antenna
+CHANNEL_ANTENNA_VIEWS = $(CHANNEL)/views_antenna
+TOP_ANTENNA = $(TOP)/results/ihp-sg13g2/cpm_top/antenna
+TOP_ANTENNA_VIEWS = $(TOP)/views_antenna
+TOP_ANTENNA_ORFS = $(TOP_ORFS) FLOW_VARIANT=antenna CHANNEL_VIEWS=$(CURDIR)/$(CHANNEL_ANTENNA_VIEWS)
+
+.PHONY: cpm_channel-antenna cpm_top-antenna handoff
+cpm_channel-antenna: $(CHANNEL)/antenna_views.done
+cpm_top-antenna: $(TOP)/antenna.done
+handoff: $(TOP)/antenna_views.done
+
+$(CHANNEL)/antenna.hash: $(CHANNEL)/eco.hash FORCE
+	$(call update_hash,--config flow/cpm_channel/config.mk --stage antenna --after $< $(ANTENNA_SCRIPTS))
+
+$(CHANNEL)/antenna.done: $(CHANNEL)/antenna.hash $(CHANNEL)/eco.done
+	rm -rf $(CHANNEL_ANTENNA)
+	mkdir -p $(CHANNEL_ANTENNA)
+	cp $(CHANNEL_ECO)/6_final.odb $(CHANNEL_ECO)/6_final.sdc $(CHANNEL_ANTENNA)/
+	$(CHANNEL_ORFS) FLOW_VARIANT=antenna run RUN_SCRIPT=$(CURDIR)/flow/scripts/antenna_eco.tcl RUN_LOG_NAME_STEM=6_antenna \
+	  ANTENNA_ECO_RATIO=$(ANTENNA_ECO_RATIO)
+	cp $(CHANNEL_ANTENNA)/6_1_fill.sdc $(CHANNEL_ANTENNA)/6_final.sdc
+	$(CHANNEL_ORFS) FLOW_VARIANT=antenna do-6_report do-gds
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(CHANNEL_ANTENNA)/6_final.odb \
+	  IMAGE_FILE=$(CURDIR)/$(CHANNEL)/cpm_channel_antenna.png IMAGE_WIDTH=600 openroad -no_init -exit scripts/layout_image.tcl
+	convert $(CHANNEL)/cpm_channel_antenna.png -colors 64 $(CHANNEL)/cpm_channel_antenna.png
+	cp $< $@
+
+$(CHANNEL)/antenna_views.hash: $(CHANNEL)/antenna.hash FORCE
+	$(call update_hash,--config flow/cpm_channel/config.mk --stage views --after $< flow/scripts/write_views.tcl flow/scripts/write_mode_sdc.tcl $(CHANNEL_SDC))
+
+# the partition's LEF must be release 1.0's, since the top's database holds that abstract
+$(CHANNEL)/antenna_views.done: $(CHANNEL)/antenna_views.hash $(CHANNEL)/antenna.done $(CHANNEL)/views.done
+	rm -rf $(CHANNEL_ANTENNA_VIEWS)
+	mkdir -p $(CHANNEL_ANTENNA_VIEWS)
+	for corner in slow fast typ; do \
+	  $(CHANNEL_ORFS) FLOW_VARIANT=antenna run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_CORNER=$$corner VIEWS_DIR=$(CURDIR)/$(CHANNEL_ANTENNA_VIEWS) || exit 1; \
+	done
+	for mode in func standby shift; do \
+	  $(CHANNEL_ORFS) FLOW_VARIANT=antenna run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_mode_sdc.tcl RUN_LOG_NAME_STEM=sdc_$$mode \
+	    VIEW_MODE=$$mode VIEWS_DIR=$(CURDIR)/$(CHANNEL_ANTENNA_VIEWS) || exit 1; \
+	done
+	cmp $(CHANNEL_VIEWS)/cpm_channel.lef $(CHANNEL_ANTENNA_VIEWS)/cpm_channel.lef
+	cp $(CHANNEL_ANTENNA)/6_final.gds $(CHANNEL_ANTENNA_VIEWS)/cpm_channel.gds
+	cp $(CHANNEL_ANTENNA)/6_final.v $(CHANNEL_ANTENNA_VIEWS)/cpm_channel.v
+	cp $(CHANNEL_ANTENNA)/6_final.spef $(CHANNEL_ANTENNA_VIEWS)/cpm_channel.spef
+	cp $< $@
+
+# the rerouted nets stay off TopMetal2, as after release 1.0's second ECO round
+$(TOP)/antenna.hash: $(TOP)/eco2.hash $(CHANNEL)/antenna_views.done FORCE
+	$(call update_hash,--config flow/cpm_top/config.mk --stage antenna --after $< $(ANTENNA_SCRIPTS) scripts/block_picture.tcl \
+	  $(CHANNEL_ANTENNA_VIEWS)/cpm_channel.lef $(CHANNEL_ANTENNA_VIEWS)/cpm_channel.gds $(CHANNEL_ANTENNA_VIEWS)/cpm_channel_slow.lib \
+	  $(CHANNEL_ANTENNA_VIEWS)/cpm_channel_fast.lib $(CHANNEL_ANTENNA_VIEWS)/cpm_channel_typ.lib)
+
+$(TOP)/antenna.done: $(TOP)/antenna.hash $(TOP)/eco2.done $(CHANNEL)/antenna_views.done
+	rm -rf $(TOP_ANTENNA)
+	mkdir -p $(TOP_ANTENNA)
+	cp $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.sdc $(TOP_ANTENNA)/
+	$(TOP_ANTENNA_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/antenna_eco.tcl RUN_LOG_NAME_STEM=6_antenna \
+	  ANTENNA_ECO_RATIO=$(ANTENNA_ECO_RATIO) ANTENNA_ECO_LAYERS=Metal2-TopMetal1
+	cp $(TOP_ANTENNA)/6_1_fill.sdc $(TOP_ANTENNA)/6_final.sdc
+	$(TOP_ANTENNA_ORFS) do-6_report do-gds
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(TOP_ANTENNA)/6_final.odb \
+	  IMAGE_FILE=$(CURDIR)/$(TOP)/cpm_top_antenna.png IMAGE_WIDTH=600 openroad -no_init -exit scripts/layout_image.tcl
+	convert $(TOP)/cpm_top_antenna.png -colors 64 $(TOP)/cpm_top_antenna.png
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(TOP_ANTENNA)/6_final.odb IMAGE_FILE=$(CURDIR)/$(TOP)/cpm_top_antenna_blocks.png \
+	  IMAGE_WIDTH=480 openroad -no_init -exit scripts/block_picture.tcl
+	convert $(TOP)/cpm_top_antenna_blocks.png -colors 16 $(TOP)/cpm_top_antenna_blocks.png
+	cp $< $@
+
+# hand-off views of release 1.1
+$(TOP)/antenna_views.hash: $(TOP)/antenna.hash FORCE
+	$(call update_hash,--config flow/cpm_top/config.mk --stage views --after $< flow/scripts/write_views.tcl flow/scripts/write_mode_sdc.tcl $(TOP_SDC))
+
+$(TOP)/antenna_views.done: $(TOP)/antenna_views.hash $(TOP)/antenna.done
+	rm -rf $(TOP_ANTENNA_VIEWS)
+	mkdir -p $(TOP_ANTENNA_VIEWS)
+	for corner in slow fast typ; do \
+	  $(TOP_ANTENNA_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_CORNER=$$corner VIEWS_DIR=$(CURDIR)/$(TOP_ANTENNA_VIEWS) || exit 1; \
+	done
+	for mode in func standby shift; do \
+	  $(TOP_ANTENNA_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_mode_sdc.tcl RUN_LOG_NAME_STEM=sdc_$$mode \
+	    VIEW_MODE=$$mode VIEWS_DIR=$(CURDIR)/$(TOP_ANTENNA_VIEWS) || exit 1; \
+	done
+	cp $(TOP_ANTENNA)/6_final.gds $(TOP_ANTENNA_VIEWS)/cpm_top.gds
+	cp $(TOP_ANTENNA)/6_final.v $(TOP_ANTENNA_VIEWS)/cpm_top.v
+	cp $(TOP_ANTENNA)/6_final.spef $(TOP_ANTENNA_VIEWS)/cpm_top.spef
 	cp $< $@
 
 # placed reports of a level: slow-corner timing in func, floorplan check, layout picture
@@ -392,8 +486,8 @@ FORCE:
 
 # scan shift simulation of both levels, with the partition's netlist in each partition of the top
 
-SCAN_CHANNEL_NETLIST ?= $(CHANNEL_FINAL)/6_final.v
-SCAN_TOP_NETLIST ?= $(TOP_ECO)/6_final.v
+SCAN_CHANNEL_NETLIST ?= $(CHANNEL_ANTENNA)/6_final.v
+SCAN_TOP_NETLIST ?= $(TOP_ANTENNA)/6_final.v
 
 .PHONY: test-scan
 test-scan:
@@ -409,8 +503,8 @@ test-scan:
 # synthesis of the top's RTL until then. Latency measurement on the RTL.
 
 POWER_CYCLE_SYNTH = build/power_cycle/top/results/ihp-sg13g2/cpm_top/base/1_2_yosys.v
-POWER_CYCLE_NETLIST ?= $(firstword $(wildcard $(TOP_ECO)/6_final.v) $(POWER_CYCLE_SYNTH))
-POWER_CYCLE_CHANNEL_NETLIST ?= $(CHANNEL_FINAL)/6_final.v
+POWER_CYCLE_NETLIST ?= $(firstword $(wildcard $(TOP_ANTENNA)/6_final.v) $(POWER_CYCLE_SYNTH))
+POWER_CYCLE_CHANNEL_NETLIST ?= $(CHANNEL_ANTENNA)/6_final.v
 
 # the partition is a black box in this synthesis, so the views of its placed database
 # serve until those of the routed one exist
@@ -447,17 +541,17 @@ handoff-reports:
 	rm -rf $(HANDOFF_REPORTS)
 	mkdir -p $(HANDOFF_REPORTS)
 	status=0; \
-	WORK=$(HANDOFF_REPORTS)/tests/ir_map bash tests/cases/ir_map_bad_input.sh build/signoff/cpm_top || status=1; \
-	WORK=$(HANDOFF_REPORTS)/tests/ir_budget bash tests/cases/ir_budget_bad_input.sh build/signoff/cpm_top \
-	  build/signoff/cpm_channel || status=1; \
-	PINS_ODB=$(CURDIR)/$(TOP_ECO)/6_final.odb PINS_RST=$(CURDIR)/$(HANDOFF_REPORTS)/pins_cpm_top.rst \
+	WORK=$(HANDOFF_REPORTS)/tests/ir_map bash tests/cases/ir_map_bad_input.sh $(SIGNOFF_TOP) || status=1; \
+	WORK=$(HANDOFF_REPORTS)/tests/ir_budget bash tests/cases/ir_budget_bad_input.sh $(SIGNOFF_TOP) \
+	  $(SIGNOFF_CHANNEL) || status=1; \
+	PINS_ODB=$(CURDIR)/$(TOP_ANTENNA)/6_final.odb PINS_RST=$(CURDIR)/$(HANDOFF_REPORTS)/pins_cpm_top.rst \
 	  openroad -no_init -exit scripts/pin_table.tcl > $(HANDOFF_REPORTS)/pins_cpm_top.log 2>&1 || status=1; \
-	$(PYTHON) scripts/ir_map.py build/signoff/cpm_top --config signoff/cpm_top.toml --label "$(HANDOFF_TOP_RUN)" \
+	$(PYTHON) scripts/ir_map.py $(SIGNOFF_TOP) --config signoff/cpm_top_antenna.toml --label "$(HANDOFF_TOP_RUN)" \
 	  --out $(HANDOFF_REPORTS) --rst $(HANDOFF_REPORTS)/ir_cpm_top.rst > $(HANDOFF_REPORTS)/ir_cpm_top.txt 2>&1 || status=1; \
-	$(PYTHON) scripts/ir_map.py build/signoff/cpm_channel --config signoff/cpm_channel.toml --label "$(HANDOFF_CHANNEL_RUN)" \
+	$(PYTHON) scripts/ir_map.py $(SIGNOFF_CHANNEL) --config signoff/cpm_channel_antenna.toml --label "$(HANDOFF_CHANNEL_RUN)" \
 	  --out $(HANDOFF_REPORTS) --rst $(HANDOFF_REPORTS)/ir_cpm_channel.rst > $(HANDOFF_REPORTS)/ir_cpm_channel.txt 2>&1 || status=1; \
-	$(PYTHON) scripts/ir_budget.py --top build/signoff/cpm_top --top-label "$(HANDOFF_TOP_RUN)" \
-	  --partition build/signoff/cpm_channel --partition-label "$(HANDOFF_CHANNEL_RUN)" \
+	$(PYTHON) scripts/ir_budget.py --top $(SIGNOFF_TOP) --top-label "$(HANDOFF_TOP_RUN)" \
+	  --partition $(SIGNOFF_CHANNEL) --partition-label "$(HANDOFF_CHANNEL_RUN)" \
 	  --rail VDD_AON= --rail VDD_MOD=VDD --rail VSS=VSS > $(HANDOFF_REPORTS)/ir_budget.txt 2>&1 || status=1; \
 	cat $(HANDOFF_REPORTS)/pins_cpm_top.rst $(HANDOFF_REPORTS)/ir_cpm_top.txt $(HANDOFF_REPORTS)/ir_cpm_channel.txt \
 	  $(HANDOFF_REPORTS)/ir_budget.txt; \
@@ -466,12 +560,12 @@ handoff-reports:
 # wall time of each flow step of both levels, from the flow's logs
 .PHONY: stage-times
 stage-times:
-	for level in cpm_channel cpm_top; do for variant in base eco; do \
+	for level in cpm_channel cpm_top; do for variant in base eco antenna; do \
 	  $(PYTHON) $(FLOW_HOME)/util/genElapsedTime.py -d build/$$level/logs/ihp-sg13g2/$$level/$$variant 2>&1 | grep -v "^No elapsed"; \
 	done; done
 
 # the UPF read as written where a reader exists, and the flow reader's subset in OpenROAD
-UPF_NETLIST ?= $(TOP_ECO)/6_final.v
+UPF_NETLIST ?= $(TOP_ANTENNA)/6_final.v
 
 .PHONY: check-upf
 check-upf:
@@ -494,53 +588,83 @@ clock-insertion:
 	bash tests/cases/clock_insertion_bad_input.sh $(FLAT_INPUTS)
 	NUM_CORES=$(STA_SESSIONS) bash scripts/clock_insertion.sh $(FLAT_INPUTS)
 
-# sign-off of both levels: the layout of both from the committed files, the command on each
-# level, then the project's own scripts on the final databases and netlists; every part runs
-# and the target fails at the end if any part failed. The partition's sign-off runs beside
-# the top's flow at four threads; the top's runs alone at twelve
+# sign-off of release 1.1 at both levels: the layout of both from the committed files, the
+# command on each level's antenna ECO, the strict antenna readings, then the project's own
+# scripts on the final databases and netlists; every part runs and the target fails at the
+# end if any part failed. The partition's sign-off runs beside the top's flow at four
+# threads; the top's runs at twelve beside its strict antenna reading at three
 FLOORPLAN_CHECK = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
 SIGNOFF_ARGS ?=
 CHANNEL_SIGNOFF_THREADS ?= 4
 TOP_SIGNOFF_THREADS ?= 12
+SIGNOFF_CHANNEL = build/signoff/cpm_channel_antenna
+SIGNOFF_TOP = build/signoff/cpm_top_antenna
+FINAL_INPUTS = --top-signoff $(SIGNOFF_TOP) --channel-signoff $(SIGNOFF_CHANNEL) \
+  --channel-lib $(CHANNEL_ANTENNA_VIEWS)/cpm_channel_slow.lib
 
 .PHONY: signoff signoff-levels signoff-channel signoff-top signoff-scripts
 signoff:
 	status=0; \
-	$(MAKE) -j2 -k signoff-levels || status=1; \
+	$(MAKE) -j4 -k signoff-levels strict-antenna || status=1; \
 	$(MAKE) signoff-scripts || status=1; \
 	exit $$status
 
 signoff-levels: signoff-channel signoff-top
 
 # each level's views gain a SPEF for each corner from sign-off's own extraction
-signoff-channel: $(CHANNEL)/views.done
+signoff-channel: $(CHANNEL)/antenna_views.done
 	status=0; \
-	signoff run signoff/cpm_channel.toml -j $(CHANNEL_SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/cpm_channel || status=1; \
+	signoff run signoff/cpm_channel_antenna.toml -j $(CHANNEL_SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_CHANNEL) || status=1; \
 	for corner in slow fast typ; do \
-	  cp build/signoff/cpm_channel/parasitics/$${corner}_*.spef $(CHANNEL_VIEWS)/cpm_channel_$$corner.spef || status=1; \
+	  cp $(SIGNOFF_CHANNEL)/parasitics/$${corner}_*.spef $(CHANNEL_ANTENNA_VIEWS)/cpm_channel_$$corner.spef || status=1; \
 	done; \
 	exit $$status
 
 signoff-top: handoff
 	status=0; \
-	signoff run signoff/cpm_top.toml -j $(TOP_SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/cpm_top || status=1; \
+	signoff run signoff/cpm_top_antenna.toml -j $(TOP_SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_TOP) || status=1; \
 	for corner in slow fast typ; do \
-	  cp build/signoff/cpm_top/parasitics/$${corner}_*.spef $(TOP_VIEWS_DIR)/cpm_top_$$corner.spef || status=1; \
+	  cp $(SIGNOFF_TOP)/parasitics/$${corner}_*.spef $(TOP_ANTENNA_VIEWS)/cpm_top_$$corner.spef || status=1; \
 	done; \
 	exit $$status
 
+# the kit's antenna deck with its diode credit taken out, on the partition alone and on the
+# top with the partitions merged; release 1.0's partition is its bad input
+STRICT_ANTENNA = build/strict_antenna
+
+.PHONY: strict-antenna strict-antenna-channel strict-antenna-top strict-antenna-bad-input
+strict-antenna: strict-antenna-channel strict-antenna-top strict-antenna-bad-input
+
+strict-antenna-channel: $(CHANNEL)/antenna.done
+	bash scripts/strict_antenna.sh --gds $(CHANNEL_ANTENNA)/6_final.gds --top cpm_channel --threads 2 \
+	  --out $(STRICT_ANTENNA)/cpm_channel
+
+strict-antenna-top: $(TOP)/antenna.done $(CHANNEL)/antenna_views.done
+	bash scripts/strict_antenna.sh --gds $(TOP_ANTENNA)/6_final.gds --merge $(CHANNEL_ANTENNA_VIEWS)/cpm_channel.gds \
+	  --top cpm_top --threads 3 --out $(STRICT_ANTENNA)/cpm_top
+
+strict-antenna-bad-input: $(CHANNEL)/eco.done
+	bash tests/cases/strict_antenna_bad_input.sh $(CHANNEL_ECO)/6_final.gds
+
 signoff-scripts:
 	status=0; \
-	$(FLOORPLAN_CHECK) DESIGN_CONFIG=$(CURDIR)/flow/cpm_channel/config.mk FLOW_VARIANT=eco RUN_LOG_NAME_STEM=check_floorplan_final \
-	  CHECK_LEVEL=cpm_channel CHECK_ODB=$(CURDIR)/$(CHANNEL_FINAL)/6_final.odb || status=1; \
-	$(FLOORPLAN_CHECK) DESIGN_CONFIG=$(CURDIR)/flow/cpm_top/config.mk FLOW_VARIANT=eco RUN_LOG_NAME_STEM=check_floorplan_final \
-	  CHECK_LEVEL=cpm_top CHECK_ODB=$(CURDIR)/$(TOP_ECO)/6_final.odb || status=1; \
+	$(FLOORPLAN_CHECK) DESIGN_CONFIG=$(CURDIR)/flow/cpm_channel/config.mk FLOW_VARIANT=antenna RUN_LOG_NAME_STEM=check_floorplan_final \
+	  CHECK_LEVEL=cpm_channel CHECK_ODB=$(CURDIR)/$(CHANNEL_ANTENNA)/6_final.odb || status=1; \
+	$(FLOORPLAN_CHECK) DESIGN_CONFIG=$(CURDIR)/flow/cpm_top/config.mk FLOW_VARIANT=antenna RUN_LOG_NAME_STEM=check_floorplan_final \
+	  CHECK_LEVEL=cpm_top CHECK_ODB=$(CURDIR)/$(TOP_ANTENNA)/6_final.odb || status=1; \
 	$(MAKE) test-scan || status=1; \
-	$(MAKE) test-power-cycle POWER_CYCLE_NETLIST=$(TOP_ECO)/6_final.v || status=1; \
-	$(MAKE) flat-timing || status=1; \
-	$(MAKE) clock-insertion || status=1; \
+	$(MAKE) test-power-cycle || status=1; \
+	$(MAKE) flat-timing FLAT_INPUTS="$(FINAL_INPUTS)" || status=1; \
+	$(MAKE) clock-insertion FLAT_INPUTS="$(FINAL_INPUTS)" || status=1; \
 	$(MAKE) test-latency || status=1; \
 	$(MAKE) check-upf || status=1; \
 	bash tests/reset_x/run.sh || status=1; \
 	exit $$status
 
+# release 1.0's own configurations, on its databases
+.PHONY: signoff-1.0
+signoff-1.0: $(TOP)/views.done
+	status=0; \
+	signoff run signoff/cpm_channel.toml -j $(CHANNEL_SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/cpm_channel || status=1; \
+	signoff run signoff/cpm_top.toml -j $(TOP_SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/cpm_top || status=1; \
+	exit $$status
