@@ -370,6 +370,16 @@ and every clk_cfg edge is a clk edge. Paths between them are synchronous and tim
 ``clk_cfg_phase`` is a register on clk that is high in the cycle that ends with a clk_cfg
 rising edge.
 
+The gate is clocked on the trunk, about 0.5 ns from ``clk`` at the slow corner. Its
+enable comes from ``phase`` and the clk reset synchronizer, which hang from tap 2's leaves
+at about 3.5 ns, so about 3 ns of skew lies between launch and capture. A respin would
+launch the enable from the trunk's end of the tree instead. A register beside the gate,
+clocked from the trunk ahead of the tap's delay cells and leaf buffers, drives the gate's
+enable pin alone. Its input is the enable computed a cycle early from ``phase`` and both
+synchronizer stages, so the gate opens on the same edges as before. Launch and capture then
+see about the same insertion. The roughly 3 ns of skew moves to that register's own inputs,
+which pass through a gate or two and no fanout buffers.
+
 ``rst_n`` is asserted asynchronously and released through a reset synchronizer in each
 clock. It resets the whole top. Each partition has its own synchronous reset ``srst`` from
 the power-state controller. ``rail_mod_pgood`` passes a two-flop synchronizer.
@@ -443,8 +453,9 @@ own under the partitions, then north along the west edge of the column. Its buff
 (``sg13g2_buf_16``) stand about 560 um apart in the row, at the south end of the column
 and at the height of each partition's clock pin. Each partition's clock gate sits on the
 trunk beside that pin, followed by a buffer that drives the pin. The clk_cfg gate sits at
-the south end of the column, next to the register that enables it, and drives a second
-trunk up the column beside the first. Every trunk node has a tap buffer for each clock,
+the south end of the column, on the trunk, and drives a second trunk up the column beside
+the first. Its enable comes from ``phase`` and the reset synchronizer, which are placed
+about 790 um north of it and clocked from a tap. Every trunk node has a tap buffer for each clock,
 and the top's registers and playback SRAMs hang from the nearest tap. The tree builder
 works only below the taps, and each SRAM's clock pins join the leaf of the tree nearest
 to them, so that the SRAM is clocked with the registers at its pins.
