@@ -592,7 +592,7 @@ clock-insertion:
 # command on each level's antenna ECO, the strict antenna readings, then the project's own
 # scripts on the final databases and netlists; every part runs and the target fails at the
 # end if any part failed. The partition's sign-off runs beside the top's flow at four
-# threads; the top's runs at twelve beside its strict antenna reading at three
+# threads; the top's follows it at twelve, beside its strict antenna reading
 FLOORPLAN_CHECK = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
 SIGNOFF_ARGS ?=
 CHANNEL_SIGNOFF_THREADS ?= 4
@@ -620,7 +620,8 @@ signoff-channel: $(CHANNEL)/antenna_views.done
 	done; \
 	exit $$status
 
-signoff-top: handoff
+# the top's power, drop and levels checks read the partition's finished report
+signoff-top: handoff signoff-channel
 	status=0; \
 	signoff run signoff/cpm_top_antenna.toml -j $(TOP_SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_TOP) || status=1; \
 	for corner in slow fast typ; do \
