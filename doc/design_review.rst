@@ -179,6 +179,14 @@ and the top open on five classes. Each class and its cover:
      - The router's antenna round was out of the flow. It is back, and a stage after the ECO
        repairs what the ECO's rerouting breaks.
      - sign-off's antenna check, no net over (runs 010 and 011)
+   * - antennas at SRAM pins
+     - check_antennas leaves out the metal inside a macro pin that the SRAM's LEF gives, and
+       the kit's deck credits a driver that joins only on a higher metal, so six SRAM inputs
+       and one flop's scan input of release 1.0 stood at 200.9 to 262.5 on the kit's deck
+       with its diode credit taken out. The antenna ECO counts that metal and puts a diode
+       beside every gate over 180 (22 in the partition, 39 in the top).
+     - ``make strict-antenna``, no gate over 200 at either level, and its failing case on
+       release 1.0's partition (run 012)
    * - static drop on VSS
      - The trunk row's TopMetal1 stubs missed their TopMetal2 strap. The first partition
        moved north and the stubs now reach it.

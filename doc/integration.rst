@@ -10,8 +10,8 @@ chip around the block must provide and what it receives. The function, ports and
 are specified in the block specification and the interface specification.
 
 Every figure below names the sign-off or flow run that made it. The present figures are of
-run 011, one ``make signoff`` of both levels in a fresh clone, which gave SIGNOFF PASS at
-both levels. Its limits and open items are listed at the end.
+run 012, the antenna ECO of release 1.1 on release 1.0's databases and its sign-off, which
+gave SIGNOFF PASS at both levels. Its limits and open items are listed at the end.
 
 .. The tables marked "printed by" are the output of the script named in the comment, run on
    the finished run named there. After the next run, replace each with the script's new
@@ -24,9 +24,9 @@ Signal pins lie on the south edge (Metal2) and the east edge (Metal3). The contr
 the clock, the reset, the rail control and the scan ports are on the south edge, below the
 logic column, with ``clk`` alone at the southwest corner. The sample outputs are on the
 east edge, grouped by channel at the height of the channel's partition. Positions are the
-pin centres along the edge, from the die's origin, in the final database of run 011.
+pin centres along the edge, from the die's origin, in the final database of run 012.
 
-.. printed by scripts/pin_table.tcl, PINS_ODB=build/cpm_top/results/ihp-sg13g2/cpm_top/eco/6_final.odb (run 011)
+.. printed by scripts/pin_table.tcl, PINS_ODB=build/cpm_top/results/ihp-sg13g2/cpm_top/antenna/6_final.odb (run 012)
 
 =================  =========  =====  =====  ======  =========  =======
 Pins               Direction  Count  Edge   Layer   From (um)  To (um)
@@ -80,7 +80,7 @@ dac_valid[3]       output     1      east   Metal3  2804.34    2804.34
 The supply pins are the top's TopMetal2 straps, which run across the whole width of the
 block. The chip's grid connects to them from above.
 
-.. printed by scripts/pin_table.tcl, as above (run 011)
+.. printed by scripts/pin_table.tcl, as above (run 012)
 
 =======  =========  ======  ==========  ==========  ==========  ==================  =================
 Net      Layer      Straps  Direction   Width (um)  Pitch (um)  Centres             Extent
@@ -104,7 +104,7 @@ VDD_MOD  1.2 V    the four partitions, switched by a load switch on the board
 VSS      0 V      both, shared
 =======  =======  ==============================================================
 
-The power is estimated at 332.7 mW at the typical corner and the peak workload (run 011).
+The power is estimated at 332.7 mW at the typical corner and the peak workload (run 012).
 VDD_MOD carries 292.0 mW of it, 73.1 mW for each partition, and VDD_AON 40.2 mW.
 The peak workload is the window of the testbench's workload run in which all four channels
 play random symbols at two samples per symbol at full scale (41,581 to 184,449 ns of the
@@ -120,8 +120,8 @@ points. The taps of VDD_MOD and VSS lie only on straps that cross a partition, n
 strap over the channel between two partitions. The current of each tap is the current that
 leaves it in sign-off's static analysis.
 
-.. printed by scripts/ir_map.py build/signoff/cpm_top --config signoff/cpm_top.toml --label "run 011" --rst,
-   in make handoff-reports (run 011)
+.. printed by scripts/ir_map.py build/signoff/cpm_top_antenna --config signoff/cpm_top_antenna.toml --label "run 012"
+   --rst, in make handoff-reports (run 012)
 
 =======  =========  ======  =======  ============
 Rail     Layer      x (um)  y (um)   Current (mA)
@@ -135,8 +135,8 @@ VDD_MOD  TopMetal2  1256.2  763.78   41.19
 VDD_MOD  TopMetal2  418.8   1183.78  24.41
 VDD_MOD  TopMetal2  1256.2  1663.78  29.60
 VDD_MOD  TopMetal2  418.8   2083.78  42.21
-VDD_MOD  TopMetal2  1256.2  2563.78  50.95
-VSS      TopMetal2  837.5   383.78   49.38
+VDD_MOD  TopMetal2  1256.2  2563.78  50.96
+VSS      TopMetal2  837.5   383.78   49.39
 VSS      TopMetal2  837.5   1043.78  53.74
 VSS      TopMetal2  837.5   1763.78  55.87
 VSS      TopMetal2  837.5   2483.78  53.78
@@ -155,17 +155,17 @@ Static drop
 
 The limit is the specification's 2% of the supply at 1.25 times the peak workload, split
 into 0.8% inside the partition and 0.8% at the top (block specification, section Static IR
-drop). The top's worst drop from the taps at the peak workload (run 011):
+drop). The top's worst drop from the taps at the peak workload (run 012):
 
-.. printed by scripts/ir_map.py, as above (run 011)
+.. printed by scripts/ir_map.py, as above (run 012)
 
-=======  ===============  ============  ==========  ================
-Rail     Worst drop (mV)  Of 1.2 V (%)  At          x, y (um)
-=======  ===============  ============  ==========  ================
-VDD_AON  2.62             0.219         place7302   1745.73, 657.89
-VDD_MOD  8.36             0.696         u_chan3     859.40, 2475.90
-VSS      5.26             0.439         fanout9221  1744.68, 1379.32
-=======  ===============  ============  ==========  ================
+=======  ===============  ============  ==================  ================
+Rail     Worst drop (mV)  Of 1.2 V (%)  At                  x, y (um)
+=======  ===============  ============  ==================  ================
+VDD_AON  2.62             0.218         place7302           1745.73, 657.89
+VDD_MOD  8.36             0.697         u_chan3             859.40, 2475.90
+VSS      5.26             0.439         cpm_antenna_eco_11  1738.32, 1379.70
+=======  ===============  ============  ==================  ================
 
 Every rail is within the top's 0.8%. The worst VDD_MOD node is a partition, ``u_chan3``
 (8.4 mV), whose one tap lies 406 um from its centre. Sign-off's analysis draws each
@@ -177,15 +177,15 @@ VSS at a 60 um pitch; at 5 um, with no VSS tap over ``u_chan3``, run 010 read 0.
 VDD_MOD and 1.33% on VSS. The worst VSS and VDD_AON nodes now lie in the logic column.
 
 Inside the partition, fed at its pins, the worst drop is 1.03 mV on VDD and 0.70 mV on VSS
-(run 011). The sum of both levels on each rail, scaled to 1.25 times the peak workload:
+(run 012). The sum of both levels on each rail, scaled to 1.25 times the peak workload:
 
-.. printed by scripts/ir_budget.py (top and partition run 011)
+.. printed by scripts/ir_budget.py (top and partition run 012)
 
 =======  ======  ============  ======  ========  =====  ======
 Rail     Top     Partition     Sum     At 1.25x  Limit  Result
 =======  ======  ============  ======  ========  =====  ======
-VDD_AON  0.219%  --            0.219%  0.273%    2%     within
-VDD_MOD  0.696%  0.086% (VDD)  0.782%  0.978%    2%     within
+VDD_AON  0.218%  --            0.218%  0.273%    2%     within
+VDD_MOD  0.697%  0.086% (VDD)  0.782%  0.978%    2%     within
 VSS      0.439%  0.058% (VSS)  0.497%  0.621%    2%     within
 =======  ======  ============  ======  ========  =====  ======
 
@@ -205,24 +205,24 @@ count from the mean clock arrival at the port registers, so they hold for neighb
 registers are clocked at that arrival.
 
 ================================================  ============  ============  ============
-Figure (run 011)                                  Slow          Typical       Fast
+Figure (run 012)                                  Slow          Typical       Fast
 ================================================  ============  ============  ============
-mean arrival at the clk port registers            3.393 ns      2.167 ns      1.497 ns
-largest difference from that mean                 0.183 ns      0.120 ns      0.083 ns
-mean arrival at the clk_cfg port registers        3.329 ns      2.108 ns      1.435 ns
-largest difference from that mean                 0.107 ns      0.045 ns      0.027 ns
-insertion delay, flat over both levels, latest    3.677 ns      not run       1.668 ns
-skew, flat over both levels                       0.499 ns      not run       0.289 ns
-partition clock pins                              1.959 to      not run       0.838 to
-                                                  2.138 ns                    0.966 ns
-partition clock pin to its registers and SRAMs    1.219 to      not run       0.560 to
-                                                  1.543 ns                    0.705 ns
+mean arrival at the clk port registers            3.394 ns      2.167 ns      1.498 ns
+largest difference from that mean                 0.185 ns      0.121 ns      0.083 ns
+mean arrival at the clk_cfg port registers        3.328 ns      2.107 ns      1.434 ns
+largest difference from that mean                 0.108 ns      0.046 ns      0.027 ns
+insertion delay, flat over both levels, latest    3.678 ns      2.390 ns      1.670 ns
+skew, flat over both levels                       0.500 ns      0.360 ns      0.291 ns
+partition clock pins                              1.959 to      1.235 to      0.838 to
+                                                  2.138 ns      1.392 ns      0.966 ns
+partition clock pin to its registers and SRAMs    1.219 to      0.802 to      0.560 to
+                                                  1.544 ns      1.003 ns      0.707 ns
 ================================================  ============  ============  ============
 
 The port register figures are sign-off's, at its own extraction of each corner. The flat
 figures are those of ``make clock-insertion`` over 11,739 clock pins of both levels, on
-sign-off's extraction at the slow and fast corners only. Insertion delay and skew are
-within their limits at both corners.
+sign-off's extraction at each corner. Insertion delay and skew are within their limits at
+every corner.
 
 Port budgets
 ============
@@ -286,7 +286,7 @@ asserted after every scan session. Outside scan mode every ``scan_out`` reads 0.
 
 =====================  ==============================
 Chains                 Flops (scan shift simulation,
-                       netlists of run 011)
+                       netlists of run 012)
 =====================  ==============================
 0 to 3 (top)           742, 743, 742, 743
 4 to 19 (partitions)   546 or 547 each
@@ -307,8 +307,9 @@ that read it.
 Views
 =====
 
-The hand-off views are written by ``make handoff`` to ``build/cpm_top/views`` from the
-ECO-repaired database of the top. The present views are those of run 011.
+The hand-off views of release 1.1 are written by ``make handoff`` to
+``build/cpm_top/views_antenna`` from the top's antenna ECO database. The present views are
+those of run 012.
 
 .. list-table::
    :header-rows: 1
@@ -317,7 +318,8 @@ ECO-repaired database of the top. The present views are those of run 011.
    * - File
      - Source
    * - cpm_top.gds
-     - the flow's GDS after the ECO round, with the partitions and SRAMs merged in
+     - the GDS of the antenna ECO, with the partitions of their own antenna ECO and the SRAMs
+       merged in
    * - cpm_top.lef
      - ``write_abstract_lef`` on the final database, pins and obstructions
    * - cpm_top_slow.lib, cpm_top_typ.lib, cpm_top_fast.lib
@@ -339,22 +341,24 @@ The timing models carry the routed clock tree with no derate, uncertainty or dri
 which the chip's constraints add. Their clock tree path gives the insertion delay from the
 ``clk`` pin. The netlist needs the partition's own netlist for ``cpm_channel``, which is
 written with the partition's other views, its SPEF for each corner from sign-off's
-extraction included, to ``build/cpm_channel/views``.
+extraction included, to ``build/cpm_channel/views_antenna``. The partition's LEF is that of
+release 1.0, byte for byte, since the antenna ECO changes no pin or obstruction; make checks
+it.
 
 Limits and open items
 =====================
 
-The block is signed off. Run 011, one ``make signoff`` in a fresh clone, ends both levels'
-sign-off with::
+The block is signed off. Run 012 ends both levels' sign-off with::
 
-  SIGNOFF PASS cpm_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-  SIGNOFF PASS cpm_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+  SIGNOFF PASS cpm_channel_antenna: 30 passed; not applicable: rebuilt, levels, faults, record
+  SIGNOFF PASS cpm_top_antenna: 31 passed; not applicable: rebuilt, faults, record
 
 and every script of the project passed on its final databases: the floorplan check, scan
-shift of all 20 chains, the power-cycle simulation, flat timing, clock insertion and skew,
-the latency measurement, the UPF check and the four-state reset simulation. ``signoff run
---release`` passed at both levels on the same databases (cpm_channel 30 checks passed,
-cpm_top 31).
+shift of all 20 chains, the power-cycle simulation, flat timing, clock insertion and skew
+at three corners, the latency measurement, the UPF check, the four-state reset simulation
+and the strict antenna reading of the partition and of the top with the partitions merged.
+``signoff run --release`` passed at both levels on the same databases (cpm_channel_antenna
+31 checks passed, cpm_top_antenna 32).
 
 These limits apply to the figures in this note:
 
@@ -364,13 +368,10 @@ These limits apply to the figures in this note:
   checked. The block carries no fill, so density is judged at chip level after fill.
 * The partition's LEF carries no antenna figures for its inputs, so sign-off does not judge
   the wires that cross a partition's edge. The top places a diode beside each partition
-  input pin and beside each of its gates that a partition output drives (1,308 diodes in
-  run 011). The kit's antenna deck with its diode credit taken out, run on run 011's GDS
-  with the partitions merged, marks seven gates over the cumulative ratio of 200: three in
-  the top (200.9 to 204.5) and four inside the partition (203.8 to 262.5, in each of the
-  four instances). Six of them lie inside the kit's SRAM macros, at gates that the
-  routing to the macros' pins reaches. Sign-off's antenna check passes at both levels; the
-  gate at 262.5 is open (see the README's open items).
-* Insertion delay and skew over both levels were not run at the typical corner.
+  input pin and beside each of its gates that a partition output drives (1,308 diodes).
+  The strict antenna reading of the top with the partitions merged judges those wires and
+  the SRAM pins, and marks no gate over the cumulative ratio of 200 at either level.
 * The timing models and the SPEF of the views come from the flow's extraction at nominal
-  RC, and the figures of this note from sign-off's extraction at each corner.
+  RC, and the figures of this note from sign-off's extraction at each corner. Sign-off's
+  extraction rules are nominal only: its slow and fast SPEFs are the nominal capacitance
+  times 1.12 and 0.88, with the same resistance.

@@ -10,7 +10,8 @@ Hold, overflow and DRC are first measured after the clock tree and global routin
 run 005 on, rows marked sign-off are sign-off's extraction at every corner; the top's DRC
 count of run 007 is of its GDS from before the ECO. Rows "ECO in" of run 011 are the
 round's own timing on sign-off's extraction of the routing it starts from, with the flow's
-constraints, which leave the scan enable free: they are not sign-off's figures. The top's cells count every placed
+constraints, which leave the scan enable free: they are not sign-off's figures. Rows
+"antenna ECO" are sign-off's figures of release 1.1. The top's cells count every placed
 instance but fill, its partitions and SRAMs included.
 
 ===  ===========  =============  ===========  =========  =========  ========  ===  ========  ==================
@@ -54,6 +55,8 @@ Run  Level        Stage          Worst slack  TNS        Hold       Overflow  DR
 011  cpm_top      ECO in         -0.375 ns    -5.24 ns   -0.063 ns  0         --   --        --
 011  cpm_top      ECO 2 in       -0.278 ns    -7.00 ns   -0.044 ns  0         --   --        --
 011  cpm_top      ECO, sign-off  +0.081 ns    0          +0.032 ns  0         0    24,076    395,643 um2
+012  cpm_channel  antenna ECO    +0.061 ns    0          +0.040 ns  0         0    31,247    412,079 um2
+012  cpm_top      antenna ECO    +0.072 ns    0          +0.029 ns  0         0    24,115    395,855 um2
 ===  ===========  =============  ===========  =========  =========  ========  ===  ========  ==================
 
 Records:
@@ -75,11 +78,13 @@ Records:
   open (runs/010-top-closure-by-class.rst)
 * 011: both levels from a clean checkout in one ``make signoff``, SIGNOFF PASS at both
   levels and release 1.0 (runs/011-clean-signoff.rst)
+* 012: the antenna ECO on release 1.0's databases at both levels, SIGNOFF PASS of its
+  configurations and release 1.1 (runs/012-antenna-eco.rst)
 
 Stage times
 ===========
 
-Wall time of each stage of run 011, one clean ``make signoff`` on this machine (15 cores),
+Run 012's stages are timed in its record. Wall time of each stage of run 011, one clean ``make signoff`` on this machine (15 cores),
 from the flow's logs and make's stamps. The flow ran at 8 threads. The partition's
 sign-off runs beside the top's flow, so its time adds nothing to the total of 3 h 52 min.
 

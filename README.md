@@ -9,85 +9,118 @@ placed four times on the switched rail VDD_MOD, and the top level `cpm_top` hold
 AXI4-Lite control port, the playback memories and sequencers, the power-state controller,
 the isolation clamps and the output registers on VDD_AON.
 
-![cpm_top after its ECO (run 011): the four partitions in green on the west, the playback SRAMs in olive and the top's cells in cyan in the logic column](runs/img/011_cpm_top_blocks.png)
+![cpm_top of release 1.1 (run 012): the four partitions in green on the west, the playback SRAMs in olive and the top's cells in cyan in the logic column](runs/img/012_cpm_top_blocks.png)
 
-**Release 1.0, signed off.** One `make signoff` in a fresh clone of commit 7df3280 with an
-empty build folder (run 011, 3 h 52 min on this machine) built both levels from the
-committed files and gave `SIGNOFF PASS cpm_channel: 29 passed` and `SIGNOFF PASS cpm_top:
-30 passed`, each in one full `signoff run` over the modes func, standby and shift, and every
-own script passed. `signoff run --release` then passed at both levels on that run's
-databases (30 and 31 checks). Release 1.0 is commit 904bd6d, which records run 011
-(its figures in runs/signoff.csv, its record runs/011-clean-signoff.rst); it changes only
-documents and records against 7df3280, so its build is run 011's. The figures below are
-run 011's unless another run is named.
+**Release 1.1, signed off.** Release 1.1 is release 1.0 with antenna diodes added at both
+levels by an ECO on release 1.0's routed databases (run 012). The kit's antenna deck with
+its diode credit taken out had marked seven gates of release 1.0 over the cumulative ratio
+of 200: six SRAM inputs, whose own pin metal in the SRAM's LEF the router and sign-off's
+antenna check leave out, and one flop's scan input at 200.9. The ECO puts a diode beside
+every gate that is over 180 with that metal counted, 22 in the partition and 39 in the
+top, and reroutes only their nets. That reading is now one of the project's own checks
+(`make strict-antenna`), and it marks no gate at either level. The RTL, constraints and
+flow of release 1.0 are unchanged, so `make` rebuilds release 1.0's databases exactly and
+then runs the ECO on them. In a fresh clone with an empty build folder, `make handoff`
+rebuilt release 1.0 (1 h 57 min), and `make signoff SIGNOFF_ARGS=--record` ran the ECO.
+Its top sign-off started before the partition's had written its report and failed the
+three checks that read it; with that order fixed (commit 22a0cd8), a second `make signoff`
+in the same clone signed off both levels: `SIGNOFF PASS cpm_channel_antenna: 30 passed` and
+`SIGNOFF PASS cpm_top_antenna: 31 passed`, each one full `signoff run` over the modes func,
+standby and shift, and every own script passed, the strict reading included. `signoff run --release`
+then passed at both levels on the same databases. Release 1.1 is commit RELEASE_COMMIT.
+
+Release 1.0 (commit 904bd6d, run 011) stands as it was signed off; `make signoff-1.0`
+signs off its configurations.
 
 ## Targets and results
 
-Figures name the run that made them (runs/runs.rst). Run 011 is one `make signoff` in a
-fresh clone (runs/011-clean-signoff.rst). Timing is sign-off's, from its own extraction at
-each corner, unless marked.
+Figures name the run that made them (runs/runs.rst). Run 012 is the antenna ECO and the
+sign-off of release 1.1 (runs/012-antenna-eco.rst). Timing is sign-off's, from its own
+extraction at each corner, unless marked.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clock period, slow corner | 7.142 ns | met: cpm_channel +0.061 ns, cpm_top +0.081 ns; flat over both levels +0.081 ns | run 011 |
-| hold, every corner | 0 ns at least | met: cpm_channel +0.041 ns, cpm_top +0.032 ns; flat +0.032 ns | run 011 |
+| clock period, slow corner | 7.142 ns | met: cpm_channel +0.061 ns, cpm_top +0.072 ns; flat over both levels +0.072 ns | run 012 |
+| hold, every corner | 0 ns at least | met: cpm_channel +0.040 ns, cpm_top +0.029 ns; flat +0.029 ns | run 012 |
 | channel rate | 560 MS/s at least | 560.07 MS/s | testbench run `workload` |
 | playback read to first sample | 20 cycles at most, fixed | 16, measured at the sequencer's SRAM port; trigger to first sample 21 | `make test-latency` |
-| insertion delay from clk, flat | 5.1 ns at most | 3.677 ns slow, 1.668 ns fast | run 011, `make clock-insertion` |
-| clock skew, flat over both levels | 0.6 ns at most | 0.499 ns slow, 0.289 ns fast | run 011, `make clock-insertion` |
-| static IR drop | 2% at 1.25 times the peak workload, 0.8% a level | cpm_channel 0.086%; cpm_top VDD_AON 0.22%, VDD_MOD 0.70%, VSS 0.44% (0.8% a level); the sum of both levels at 1.25 times is 0.98% (VDD_MOD) at most | run 011 |
-| slew, capacitance, fanout | the kit's limits | met at both levels | run 011 |
-| DRC, LVS, antennas | none | none at both levels in sign-off; the top's DRC with the partitions and SRAMs as black boxes; a stricter antenna reading outside sign-off is open (Open items) | run 011 |
-| outline | 1,110,000 um2 a partition, 6,450,000 um2 the block | 1,104,360 um2; 6,375,870 um2 (2,250 x 2,834 um, aspect ratio 1.26) | run 011 |
-| placed cells | about 78,000 (17,000 a partition, 10,000 top) | 148,976 (31,225 a partition, 24,076 top), SRAMs included | run 011 |
-| SRAMs | 20 | 20 | run 011 |
+| insertion delay from clk, flat | 5.1 ns at most | 3.678 ns slow, 2.390 ns typical, 1.670 ns fast | run 012, `make clock-insertion` |
+| clock skew, flat over both levels | 0.6 ns at most | 0.500 ns slow, 0.360 ns typical, 0.291 ns fast | run 012, `make clock-insertion` |
+| static IR drop | 2% at 1.25 times the peak workload, 0.8% a level | cpm_channel 0.086%; cpm_top VDD_AON 0.22%, VDD_MOD 0.70%, VSS 0.44% (0.8% a level); the sum of both levels at 1.25 times is 0.98% (VDD_MOD) at most | run 012 |
+| slew, capacitance, fanout | the kit's limits | met at both levels | run 012 |
+| DRC, LVS, antennas | none | none at both levels in sign-off; the top's DRC with the partitions and SRAMs as black boxes | run 012 |
+| antennas, strict reading | cumulative ratio 200 | no gate over 200 in the partition alone or in the top with the partitions merged | run 012, `make strict-antenna` |
+| outline | 1,110,000 um2 a partition, 6,450,000 um2 the block | 1,104,360 um2; 6,375,870 um2 (2,250 x 2,834 um, aspect ratio 1.26) | run 012 |
+| placed cells | about 78,000 (17,000 a partition, 10,000 top) | 149,103 (31,247 a partition, 24,115 top), SRAMs included | run 012 |
+| SRAMs | 20 | 20 | run 012 |
 | partition utilization at floorplan | 53% | 52.2% | run 002 |
-| channels between partitions | 40 um at most | 39.9 um | run 011, floorplan check |
-| power at the peak workload | -- | 332.7 mW (VDD_MOD 292.0 mW, VDD_AON 40.2 mW), typical corner, an estimate without glitch power | run 011 |
+| channels between partitions | 40 um at most | 39.9 um | run 012, floorplan check |
+| power at the peak workload | -- | 332.7 mW (VDD_MOD 292.0 mW, VDD_AON 40.2 mW), typical corner, an estimate without glitch power | run 012 |
 | coverage, lines and branches | 90% | cpm_top 99.5% and 99.4%, cpm_channel 99.5% and 99.5% | CI |
 | mutants caught | 26 of 30, 14 of 20 in control | cpm_top 26 and 18, cpm_channel 28 and 19 | CI |
 
-Own scripts on run 011's final databases, all passed: the floorplan check of both levels,
-scan shift of all 20 chains (11,718 flops of the top's netlist with the partitions, 2,187
-of the partition's), the power-cycle simulation of both netlists (33 checks) with its
-failing cases, flat timing over both levels in all three modes at the slow and fast
-corners, clock insertion and skew, the latency measurement, the UPF check and the
-four-state reset simulation (19 checks). The bad inputs of the scan, power-cycle, flat
-timing, clock insertion, latency and UPF checks failed in the same run; those of the
-floorplan check and the reset simulation fail in CI.
+Own scripts on run 012's final databases, all passed: the strict antenna reading of the
+partition alone and of the top with the partitions merged, the floorplan check of both
+levels, scan shift of all 20 chains (11,718 flops of the top's netlist with the
+partitions, 2,187 of the partition's), the power-cycle simulation of both netlists (33
+checks) with its failing cases, flat timing over both levels in all three modes at the
+slow and fast corners, clock insertion and skew at three corners, the latency measurement,
+the UPF check and the four-state reset simulation (19 checks). The bad inputs of the strict
+antenna reading (release 1.0's partition), scan, power-cycle, flat timing, clock insertion,
+latency and UPF checks failed in the same run; those of the floorplan check and the reset
+simulation fail in CI.
 
 ## Open items
 
 Nothing that sign-off or the project's scripts judge is open; signoff/pending is empty.
-One finding of a check outside them is open:
-
-* The kit's antenna deck with its diode credit taken out (the stricter reading, run once by
-  hand on run 011's GDS with the partitions merged, 18 minutes; not part of `make`) marks
-  seven gates over the cumulative ratio of 200 (rule Ant.b): three in the top's column at
-  200.9 to 204.5 and four inside the partition, in each of its four instances, at 203.8,
-  206.2, 219.5 and 262.5. Six of the seven lie inside the kit's SRAM macros; the same
-  reading of the bare macros marks nothing, so the routing to their pins tips them over.
-  The router and sign-off judge those pins by the gate area of the SRAM's LEF, and sign-off's
-  antenna check passes at both levels. The gate at 262.5, on Metal1 to Metal4 inside
-  `g_lane[1]`'s SRAM at (1203.1, 586.3) in the partition, is beyond the 220 that this
-  reading lets stand; it needs a diode at the pin whose net reaches it, found by tracing
-  the gate in the merged GDS, and a new run of both levels.
+Run 012 ran the clean build in three commands (`make handoff`, then `make signoff` twice,
+the second after the fix to the order of the sign-off runs); one `make signoff` from an
+empty build folder at the release commit has not been run as a single command.
 
 Known weaknesses, not failures:
 
+* The clock gate that makes `clk_cfg` (`u_clock/u_cfg_gate/u_icg`) sits on the trunk and
+  captures its enable at 0.515 ns of insertion, while the enable launches from
+  `u_clock/u_clk_reset/stage2`, about 790 um away under a tap, at 3.503 ns. About 2.99 ns
+  of the 7.142 ns period goes to that skew (2.93 ns after reconvergence pessimism), and
+  2.91 ns of the 3.57 ns data path is the repair buffering of `clk_cfg_phase`'s fanout,
+  which the enable shares. This is the block's worst setup path, +0.081 ns in func and
+  standby at the slow corner in release 1.0's sign-off run (run 011). The specification's
+  clocking section says how a respin would launch the enable from the trunk's end of the
+  tree. The frozen layout is not changed for it in this release.
+* The synchronized reset `rst_clk_n` reaches its 1,806 flops through 294 buffers, 292 of
+  them `sg13g2_buf_1`, which the electrical repair of placement inserts. The longest chain
+  is one `sg13g2_buf_2` and ten `sg13g2_buf_1`, ending at 24 flops in `u_slice0`, with
+  output slews of 0.17 to 0.64 ns at the slow corner (0.89 ns elsewhere in the tree). The
+  worst recovery slack is +1.052 ns (func and standby, slow corner, at
+  `u_slice0/u_seq/done`), in release 1.0's sign-off run (run 011). The partitions' own
+  reset `srst` is synchronous and is not on this net. The frozen layout is not changed for
+  it in this release.
 * The top's DRC treats the partitions and the SRAMs as black boxes (each partition passes
   DRC on its own), and the deck's density rules are not run, since the block carries no
   metal fill; density is checked at chip level after fill.
+* The router and sign-off's antenna check count only routed wires, so neither sees the
+  metal inside a macro pin; the strict reading and the ECO's own ratio cover it. The ECO's
+  ratio adds a pin's whole LEF metal up to each layer, which overstates a gate that joins
+  above Metal2, so a few diodes stand where the strict reading would need none.
+* The antenna ECO names its diodes in the order of their pins' handles in memory, so a
+  rebuild can name the same diodes in another order. The diodes' places were the same in
+  the working tree's trial and in the clean build, but the router then takes the nets in
+  another order: the top's setup slack read +0.074 ns in the trial and +0.072 ns in
+  the clean build. Sorting the pins by name makes the ECO repeat exactly; that is left to
+  the next release, since it changes the ECO's script.
 * The partition's inputs have no antenna figures in its LEF, so the command does not judge
   the wires that cross a partition's edge; the top puts a diode beside each of them
-  (1,308 in run 011).
-* The top routes signals on TopMetal2 and the second ECO round takes them off again (three
-  nets in run 011), because the router does not know the kit's wide-metal spacing there
+  (1,308), and the strict reading of the merged top judges them.
+* The top routes signals on TopMetal2 and release 1.0's second ECO round takes them off
+  again (three nets), because the router does not know the kit's wide-metal spacing there
   (TM2.bR). Limiting the top's routing to TopMetal1 from the start needs a run of its own.
-* The ECO rounds time their repairs on sign-off's extraction of the previous routing, so a
-  net that a round splits keeps the whole net's parasitics until the next round; this is
-  why the top runs two rounds. The partition runs one, and its sign-off passed.
-* `signoff run --release` left the kit's extra DRC rules out at both levels (a release of
+  The antenna ECO routes its nets on Metal2 to TopMetal1 only.
+* The ECO rounds of release 1.0 time their repairs on sign-off's extraction of the previous
+  routing, so a net that a round splits keeps the whole net's parasitics until the next
+  round; this is why the top runs two rounds. The partition runs one, and its sign-off
+  passed.
+* `signoff run --release` leaves the kit's extra DRC rules out at both levels (a release of
   over 10,000 cells: 590 rules); the `--record` run of the same databases ran all 862 and
   passed.
 * The command's testbench may not look inside the design, so three mutants of the top's
@@ -104,7 +137,7 @@ Known weaknesses, not failures:
 
 The RTL is frozen at commit f95822c, the last change to rtl/, which ended the top's scan
 chains at gates enabled by scan_mode. After it, an RTL change needs a reason from a
-report, a review or a failing test. Runs 005 to 011 called for none: their misses are in
+report, a review or a failing test. Runs 005 to 012 called for none: their misses are in
 the layout and its flow.
 
 ## Documents
@@ -120,23 +153,32 @@ the layout and its flow.
 
 ## Building
 
-`make` builds both levels from the committed files to GDS, with ECO rounds against
-sign-off's extraction (one on the partition, two on the top), and writes the hand-off
-views (GDS, LEF, Liberty for each corner, netlist, SPEF and an SDC for each mode) to
-`build/cpm_top/views`. A stage runs again only when the content of what it reads changes. `make signoff` then runs `signoff
-run` on both levels and the project's own scripts on the final databases: the floorplan
-check, the scan shift simulation of every chain at both levels (`make test-scan`), the
-power-cycle simulation of both levels' netlists (`make test-power-cycle`), flat timing and
-the clock insertion and skew over both levels (`make flat-timing`, `make clock-insertion`),
-the latency measurement (`make test-latency`), the UPF check (`make check-upf`) and the
-four-state reset simulation. The partition's sign-off runs beside the top's flow. Run 011, a
-clean `make signoff SIGNOFF_ARGS=--record` at 8 threads for the flow, 4 for the
-partition's sign-off and 12 for the top's, took 3 h 52 min on this machine (15 cores);
-runs/runs.rst gives each stage's time. `signoff run --release` takes another 11 minutes for
-the partition and 15 for the top. `make handoff-reports` then writes the
-pin table, the drop map and tap currents of each rail, and the drop of both levels against
-the block's 2% (build/handoff_reports); `make stage-times` prints each flow step's wall
-time.
+`make` builds both levels of release 1.0 from the committed files to GDS, with ECO rounds
+against sign-off's extraction (one on the partition, two on the top), then the antenna ECO
+of release 1.1 on each level's routed database (flow variant `antenna`), and writes the
+hand-off views of release 1.1 (GDS, LEF, Liberty for each corner, netlist, SPEF and an SDC
+for each mode) to `build/cpm_top/views_antenna`, the partition's to
+`build/cpm_channel/views_antenna`. Release 1.0's views stay in `build/*/views`, since the
+top's flow reads the partition's. A stage runs again only when the content of what it reads
+changes.
+
+`make signoff` then runs `signoff run` with release 1.1's configurations
+(signoff/cpm_channel_antenna.toml and signoff/cpm_top_antenna.toml), the strict antenna
+reading of the partition alone and of the top with the partitions merged, with its failing
+case on release 1.0's partition (`make strict-antenna`), and the project's own scripts on
+the final databases: the floorplan check, the scan shift simulation of every chain at both
+levels (`make test-scan`), the power-cycle simulation of both levels' netlists (`make
+test-power-cycle`), flat timing and the clock insertion and skew over both levels at three
+corners (`make flat-timing`, `make clock-insertion`), the latency measurement (`make
+test-latency`), the UPF check (`make check-upf`) and the four-state reset simulation. The
+partition's ECO and sign-off run beside the top's flow, and the strict readings beside the
+sign-off runs. Run 012's clean build took 3 h 36 min on this machine (15 cores) in three
+commands, and runs/012-antenna-eco.rst gives each stage's time; as one `make signoff` from
+an empty build folder its critical path is about 2 h 53 min. `signoff run --release` takes
+another 13 minutes for the partition and 11 for the top. `make signoff-1.0` signs off release 1.0's configurations on its
+databases. `make handoff-reports` writes the pin table, the drop map and tap currents of
+each rail, and the drop of both levels against the block's 2% (build/handoff_reports);
+`make stage-times` prints each flow step's wall time.
 
 ## Tests
 
