@@ -27,7 +27,9 @@ three checks that read it; with that order fixed (commit 22a0cd8), a second `mak
 in the same clone signed off both levels: `SIGNOFF PASS cpm_channel_antenna: 30 passed` and
 `SIGNOFF PASS cpm_top_antenna: 31 passed`, each one full `signoff run` over the modes func,
 standby and shift, and every own script passed, the strict reading included. `signoff run --release`
-then passed at both levels on the same databases. Release 1.1 is commit RELEASE_COMMIT.
+then passed at both levels on the same databases. Release 1.1 is commit 5cfdf6b, which
+records run 012; it changes only documents and records against commit 22a0cd8, whose build
+run 012 is.
 
 Release 1.0 (commit 904bd6d, run 011) stands as it was signed off; `make signoff-1.0`
 signs off its configurations.
