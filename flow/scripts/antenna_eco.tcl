@@ -75,7 +75,14 @@ for {set round 1} {1} {incr round} {
     }
   }
 
-  foreach iterm [lsort -unique $pins] {
+  # diodes are made in the order of their pins' names, so that a rebuild names and places
+  # them alike (a handle's text is an address, and its order changes from run to run)
+  set named {}
+  foreach iterm $pins {
+    dict set named [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $iterm
+  }
+  foreach name [lsort -ascii [dict keys $named]] {
+    set iterm [dict get $named $name]
     if {[dict exists $protected $iterm]} {
       utl::error FLW 967 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is over the margin with a diode beside it"
     }
