@@ -57,6 +57,8 @@ Run  Level        Stage          Worst slack  TNS        Hold       Overflow  DR
 011  cpm_top      ECO, sign-off  +0.081 ns    0          +0.032 ns  0         0    24,076    395,643 um2
 012  cpm_channel  antenna ECO    +0.061 ns    0          +0.040 ns  0         0    31,247    412,079 um2
 012  cpm_top      antenna ECO    +0.072 ns    0          +0.029 ns  0         0    24,115    395,855 um2
+013  cpm_channel  antenna ECO    +0.061 ns    0          +0.040 ns  0         0    31,247    412,079 um2
+013  cpm_top      antenna ECO    +0.074 ns    0          +0.029 ns  0         0    24,115    395,855 um2
 ===  ===========  =============  ===========  =========  =========  ========  ===  ========  ==================
 
 Records:
@@ -80,11 +82,14 @@ Records:
   levels and release 1.0 (runs/011-clean-signoff.rst)
 * 012: the antenna ECO on release 1.0's databases at both levels, SIGNOFF PASS of its
   configurations and release 1.1 (runs/012-antenna-eco.rst)
+* 013: release 1.0 and its antenna ECO rebuilt and signed off by one ``make signoff`` from
+  an empty build folder, with the ECO's diodes made in the order of their pins' names;
+  release 1.1.1 (runs/013-one-command-signoff.rst)
 
 Stage times
 ===========
 
-Run 012's stages are timed in its record. Wall time of each stage of run 011, one clean ``make signoff`` on this machine (15 cores),
+Runs 012 and 013 time their stages in their records. Wall time of each stage of run 011, one clean ``make signoff`` on this machine (15 cores),
 from the flow's logs and make's stamps. The flow ran at 8 threads. The partition's
 sign-off runs beside the top's flow, so its time adds nothing to the total of 3 h 52 min.
 

@@ -23,13 +23,13 @@ cpm_channel_antenna,die_area_um2,1.10436e+06
 cpm_channel_antenna,diodes_added,22
 cpm_channel_antenna,excepted_endpoints,0
 cpm_channel_antenna,exceptions,7
-cpm_channel_antenna,hold_slack_ns,0.039852
+cpm_channel_antenna,hold_slack_ns,0.039853
 cpm_channel_antenna,period_ns,7.142
-cpm_channel_antenna,power_mw,73.1119
+cpm_channel_antenna,power_mw,73.1118
 cpm_channel_antenna,setup_slack_ns,0.060645
 cpm_channel_antenna,synth_cells,25888
 cpm_channel_antenna,timed_endpoints,15946
-cpm_channel_antenna,wire_length_um,1.646e+06
+cpm_channel_antenna,wire_length_um,1.64601e+06
 cpm_top,bench_channel_msps,560.07
 cpm_top,bench_peak_end_ns,184449
 cpm_top,bench_peak_start_ns,41581
@@ -59,7 +59,7 @@ cpm_top_antenna,hold_slack_ns,0.02872
 cpm_top_antenna,max_delays_ns,47.142
 cpm_top_antenna,period_ns,7.142
 cpm_top_antenna,power_mw,332.685
-cpm_top_antenna,setup_slack_ns,0.072248
+cpm_top_antenna,setup_slack_ns,0.074425
 cpm_top_antenna,synth_cells,18535
 cpm_top_antenna,timed_endpoints,30440
 cpm_top_antenna,wire_length_um,1.87603e+06

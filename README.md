@@ -9,59 +9,65 @@ placed four times on the switched rail VDD_MOD, and the top level `cpm_top` hold
 AXI4-Lite control port, the playback memories and sequencers, the power-state controller,
 the isolation clamps and the output registers on VDD_AON.
 
-![cpm_top of release 1.1 (run 012): the four partitions in green on the west, the playback SRAMs in olive and the top's cells in cyan in the logic column](runs/img/012_cpm_top_blocks.png)
+![cpm_top of release 1.1.1 (run 013): the four partitions in green on the west, the playback SRAMs in olive and the top's cells in cyan in the logic column](runs/img/013_cpm_top_blocks.png)
 
-**Release 1.1, signed off.** Release 1.1 is release 1.0 with antenna diodes added at both
-levels by an ECO on release 1.0's routed databases (run 012). The kit's antenna deck with
-its diode credit taken out had marked seven gates of release 1.0 over the cumulative ratio
-of 200: six SRAM inputs, whose own pin metal in the SRAM's LEF the router and sign-off's
+**Release 1.1.1, signed off.** Release 1.1.1 is release 1.0 with antenna diodes added at
+both levels by an ECO on release 1.0's routed databases. The kit's antenna deck with its
+diode credit taken out had marked seven gates of release 1.0 over the cumulative ratio of
+200: six SRAM inputs, whose own pin metal in the SRAM's LEF the router and sign-off's
 antenna check leave out, and one flop's scan input at 200.9. The ECO puts a diode beside
 every gate that is over 180 with that metal counted, 22 in the partition and 39 in the
-top, and reroutes only their nets. That reading is now one of the project's own checks
-(`make strict-antenna`), and it marks no gate at either level. The RTL, constraints and
-flow of release 1.0 are unchanged, so `make` rebuilds release 1.0's databases exactly and
-then runs the ECO on them. In a fresh clone with an empty build folder, `make handoff`
-rebuilt release 1.0 (1 h 57 min), and `make signoff SIGNOFF_ARGS=--record` ran the ECO.
-Its top sign-off started before the partition's had written its report and failed the
-three checks that read it; with that order fixed (commit 22a0cd8), a second `make signoff`
-in the same clone signed off both levels: `SIGNOFF PASS cpm_channel_antenna: 30 passed` and
-`SIGNOFF PASS cpm_top_antenna: 31 passed`, each one full `signoff run` over the modes func,
-standby and shift, and every own script passed, the strict reading included. `signoff run --release`
-then passed at both levels on the same databases. Release 1.1 is commit 5cfdf6b, which
-records run 012; it changes only documents and records against commit 22a0cd8, whose build
-run 012 is.
+top, and reroutes only their nets (runs/012-antenna-eco.rst). That reading is one of the
+project's own checks (`make strict-antenna`), and it marks no gate at either level. The
+RTL, constraints and flow of release 1.0 are unchanged, so `make` rebuilds release 1.0's
+databases exactly and then runs the ECO on them.
+
+Release 1.1.1 differs from release 1.1 (commit 5cfdf6b, run 012) in one change to the ECO's
+script: it makes its diodes in the order of their pins' names, where release 1.1 took the
+order of their handles' text, a memory address that changes from run to run. The diodes,
+their places and their nets are release 1.1's; their names and the order in which the
+router takes their nets are new, and a rebuild now repeats the ECO exactly. One `make
+signoff SIGNOFF_ARGS=--record` in a fresh clone of commit ccf2779 with an empty build folder
+rebuilt everything in 2 h 54 min 54 s and gave `SIGNOFF PASS cpm_channel_antenna: 30
+passed` and `SIGNOFF PASS cpm_top_antenna: 31 passed`, each one full `signoff run` over the
+modes func, standby and shift, with every own script passing, the strict reading included
+(run 013, runs/013-one-command-signoff.rst). `signoff run --release` then passed at both
+levels on the same databases (31 and 32 passed). Release 1.1.1 is the commit that records
+run 013; it changes only documents and records against commit ccf2779, whose build run 013
+is.
 
 Release 1.0 (commit 904bd6d, run 011) stands as it was signed off; `make signoff-1.0`
 signs off its configurations.
 
 ## Targets and results
 
-Figures name the run that made them (runs/runs.rst). Run 012 is the antenna ECO and the
-sign-off of release 1.1 (runs/012-antenna-eco.rst). Timing is sign-off's, from its own
+Figures name the run that made them (runs/runs.rst). Run 012 is the antenna ECO of release 1.1
+(runs/012-antenna-eco.rst); run 013 is the one-command build and sign-off of release 1.1.1
+(runs/013-one-command-signoff.rst). Timing is sign-off's, from its own
 extraction at each corner, unless marked.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clock period, slow corner | 7.142 ns | met: cpm_channel +0.061 ns, cpm_top +0.072 ns; flat over both levels +0.072 ns | run 012 |
-| hold, every corner | 0 ns at least | met: cpm_channel +0.040 ns, cpm_top +0.029 ns; flat +0.029 ns | run 012 |
+| clock period, slow corner | 7.142 ns | met: cpm_channel +0.061 ns, cpm_top +0.074 ns; flat over both levels +0.074 ns | run 013 |
+| hold, every corner | 0 ns at least | met: cpm_channel +0.040 ns, cpm_top +0.029 ns; flat +0.029 ns | run 013 |
 | channel rate | 560 MS/s at least | 560.07 MS/s | testbench run `workload` |
 | playback read to first sample | 20 cycles at most, fixed | 16, measured at the sequencer's SRAM port; trigger to first sample 21 | `make test-latency` |
-| insertion delay from clk, flat | 5.1 ns at most | 3.678 ns slow, 2.390 ns typical, 1.670 ns fast | run 012, `make clock-insertion` |
-| clock skew, flat over both levels | 0.6 ns at most | 0.500 ns slow, 0.360 ns typical, 0.291 ns fast | run 012, `make clock-insertion` |
-| static IR drop | 2% at 1.25 times the peak workload, 0.8% a level | cpm_channel 0.086%; cpm_top VDD_AON 0.22%, VDD_MOD 0.70%, VSS 0.44% (0.8% a level); the sum of both levels at 1.25 times is 0.98% (VDD_MOD) at most | run 012 |
-| slew, capacitance, fanout | the kit's limits | met at both levels | run 012 |
-| DRC, LVS, antennas | none | none at both levels in sign-off; the top's DRC with the partitions and SRAMs as black boxes | run 012 |
-| antennas, strict reading | cumulative ratio 200 | no gate over 200 in the partition alone or in the top with the partitions merged | run 012, `make strict-antenna` |
-| outline | 1,110,000 um2 a partition, 6,450,000 um2 the block | 1,104,360 um2; 6,375,870 um2 (2,250 x 2,834 um, aspect ratio 1.26) | run 012 |
-| placed cells | about 78,000 (17,000 a partition, 10,000 top) | 149,103 (31,247 a partition, 24,115 top), SRAMs included | run 012 |
-| SRAMs | 20 | 20 | run 012 |
+| insertion delay from clk, flat | 5.1 ns at most | 3.678 ns slow, 2.390 ns typical, 1.670 ns fast | run 013, `make clock-insertion` |
+| clock skew, flat over both levels | 0.6 ns at most | 0.500 ns slow, 0.360 ns typical, 0.291 ns fast | run 013, `make clock-insertion` |
+| static IR drop | 2% at 1.25 times the peak workload, 0.8% a level | cpm_channel 0.086%; cpm_top VDD_AON 0.22%, VDD_MOD 0.70%, VSS 0.44% (0.8% a level); the sum of both levels at 1.25 times is 0.98% (VDD_MOD) at most | run 013 |
+| slew, capacitance, fanout | the kit's limits | met at both levels | run 013 |
+| DRC, LVS, antennas | none | none at both levels in sign-off; the top's DRC with the partitions and SRAMs as black boxes | run 013 |
+| antennas, strict reading | cumulative ratio 200 | no gate over 200 in the partition alone or in the top with the partitions merged | run 013, `make strict-antenna` |
+| outline | 1,110,000 um2 a partition, 6,450,000 um2 the block | 1,104,360 um2; 6,375,870 um2 (2,250 x 2,834 um, aspect ratio 1.26) | run 013 |
+| placed cells | about 78,000 (17,000 a partition, 10,000 top) | 149,103 (31,247 a partition, 24,115 top), SRAMs included | run 013 |
+| SRAMs | 20 | 20 | run 013 |
 | partition utilization at floorplan | 53% | 52.2% | run 002 |
-| channels between partitions | 40 um at most | 39.9 um | run 012, floorplan check |
-| power at the peak workload | -- | 332.7 mW (VDD_MOD 292.0 mW, VDD_AON 40.2 mW), typical corner, an estimate without glitch power | run 012 |
+| channels between partitions | 40 um at most | 39.9 um | run 013, floorplan check |
+| power at the peak workload | -- | 332.7 mW (VDD_MOD 292.0 mW, VDD_AON 40.2 mW), typical corner, an estimate without glitch power | run 013 |
 | coverage, lines and branches | 90% | cpm_top 99.5% and 99.4%, cpm_channel 99.5% and 99.5% | CI |
 | mutants caught | 26 of 30, 14 of 20 in control | cpm_top 26 and 18, cpm_channel 28 and 19 | CI |
 
-Own scripts on run 012's final databases, all passed: the strict antenna reading of the
+Own scripts on run 013's final databases, all passed: the strict antenna reading of the
 partition alone and of the top with the partitions merged, the floorplan check of both
 levels, scan shift of all 20 chains (11,718 flops of the top's netlist with the
 partitions, 2,187 of the partition's), the power-cycle simulation of both netlists (33
@@ -75,9 +81,6 @@ simulation fail in CI.
 ## Open items
 
 Nothing that sign-off or the project's scripts judge is open; signoff/pending is empty.
-Run 012 ran the clean build in three commands (`make handoff`, then `make signoff` twice,
-the second after the fix to the order of the sign-off runs); one `make signoff` from an
-empty build folder at the release commit has not been run as a single command.
 
 Known weaknesses, not failures:
 
@@ -105,12 +108,6 @@ Known weaknesses, not failures:
   metal inside a macro pin; the strict reading and the ECO's own ratio cover it. The ECO's
   ratio adds a pin's whole LEF metal up to each layer, which overstates a gate that joins
   above Metal2, so a few diodes stand where the strict reading would need none.
-* The antenna ECO names its diodes in the order of their pins' handles in memory, so a
-  rebuild can name the same diodes in another order. The diodes' places were the same in
-  the working tree's trial and in the clean build, but the router then takes the nets in
-  another order: the top's setup slack read +0.074 ns in the trial and +0.072 ns in
-  the clean build. Sorting the pins by name makes the ECO repeat exactly; that is left to
-  the next release, since it changes the ECO's script.
 * The partition's inputs have no antenna figures in its LEF, so the command does not judge
   the wires that cross a partition's edge; the top puts a diode beside each of them
   (1,308), and the strict reading of the merged top judges them.
@@ -139,7 +136,7 @@ Known weaknesses, not failures:
 
 The RTL is frozen at commit f95822c, the last change to rtl/, which ended the top's scan
 chains at gates enabled by scan_mode. After it, an RTL change needs a reason from a
-report, a review or a failing test. Runs 005 to 012 called for none: their misses are in
+report, a review or a failing test. Runs 005 to 013 called for none: their misses are in
 the layout and its flow.
 
 ## Documents
@@ -174,10 +171,9 @@ test-power-cycle`), flat timing and the clock insertion and skew over both level
 corners (`make flat-timing`, `make clock-insertion`), the latency measurement (`make
 test-latency`), the UPF check (`make check-upf`) and the four-state reset simulation. The
 partition's ECO and sign-off run beside the top's flow, and the strict readings beside the
-sign-off runs. Run 012's clean build took 3 h 36 min on this machine (15 cores) in three
-commands, and runs/012-antenna-eco.rst gives each stage's time; as one `make signoff` from
-an empty build folder its critical path is about 2 h 53 min. `signoff run --release` takes
-another 13 minutes for the partition and 11 for the top. `make signoff-1.0` signs off release 1.0's configurations on its
+sign-off runs. Run 013, one `make signoff` from an empty build folder, took 2 h 54 min 54 s on this
+machine (15 cores), and runs/013-one-command-signoff.rst gives each stage's time. `signoff
+run --release` takes another 12 minutes for each level. `make signoff-1.0` signs off release 1.0's configurations on its
 databases. `make handoff-reports` writes the pin table, the drop map and tap currents of
 each rail, and the drop of both levels against the block's 2% (build/handoff_reports);
 `make stage-times` prints each flow step's wall time.
