@@ -32,8 +32,8 @@ rebuilt everything in 2 h 54 min 54 s and gave `SIGNOFF PASS cpm_channel_antenna
 passed` and `SIGNOFF PASS cpm_top_antenna: 31 passed`, each one full `signoff run` over the
 modes func, standby and shift, with every own script passing, the strict reading included
 (run 013, runs/013-one-command-signoff.rst). `signoff run --release` then passed at both
-levels on the same databases (31 and 32 passed). Release 1.1.1 is the commit that records
-run 013; it changes only documents and records against commit ccf2779, whose build run 013
+levels on the same databases (31 and 32 passed). Release 1.1.1 is commit 4c4328c, which
+records run 013; it changes only documents and records against commit ccf2779, whose build run 013
 is.
 
 Release 1.0 (commit 904bd6d, run 011) stands as it was signed off; `make signoff-1.0`
