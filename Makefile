@@ -11,6 +11,7 @@ TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/cpm_top/config.mk RTL_FILES="$(T
 
 CHANNEL = build/cpm_channel
 TOP = build/cpm_top
+CLOCK_ECO_DIR = build/clock_eco
 CHANNEL_RESULTS = $(CHANNEL)/results/ihp-sg13g2/cpm_channel/base
 TOP_RESULTS = $(TOP)/results/ihp-sg13g2/cpm_top/base
 
@@ -38,8 +39,9 @@ ci: ci-function ci-flow ci-early ci-tests
 
 .PHONY: ci-function ci-early ci-tests
 
-ci-function:
-	signoff run signoff/cpm_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function
+# the top's function is judged on release 1.2's RTL and testbench, the patched copies
+ci-function: $(CLOCK_ECO_DIR)/rtl.done
+	signoff run signoff/cpm_top_clock_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function
 	signoff run signoff/cpm_channel.toml --only lock,design,bench,coverage,mutants --out build/ci/channel_function
 
 # the top's early check reads its synthesized netlist, which needs none of the partition's views
@@ -51,9 +53,11 @@ ci-early: ci-flow
 	signoff run signoff/cpm_channel.toml --early $(CI_RESULTS)/3_place.odb --out build/ci/channel_early
 	signoff run signoff/cpm_top.toml --early $(CI_TOP_NETLIST) --out build/ci/top_early
 
-ci-tests:
+ci-tests: $(CLOCK_ECO_DIR)/rtl.done
 	bash tests/reset_x/run.sh
 	bash tests/reset_x/self_test.sh
+	bash tests/cases/clock_reset_split_release.sh
+	CLOCK_RESET_WORK=build/clock_reset/rtl bash tests/clock_reset/run.sh --rtl $(CLOCK_ECO_DIR)/rtl
 
 # cpm_channel
 
@@ -588,7 +592,7 @@ clock-insertion:
 	bash tests/cases/clock_insertion_bad_input.sh $(FLAT_INPUTS)
 	NUM_CORES=$(STA_SESSIONS) bash scripts/clock_insertion.sh $(FLAT_INPUTS)
 
-# sign-off of release 1.1 at both levels: the layout of both from the committed files, the
+# sign-off of release 1.1.1 at both levels: the layout of both from the committed files, the
 # command on each level's antenna ECO, the strict antenna readings, then the project's own
 # scripts on the final databases and netlists; every part runs and the target fails at the
 # end if any part failed. The partition's sign-off runs beside the top's flow at four
@@ -602,8 +606,8 @@ SIGNOFF_TOP = build/signoff/cpm_top_antenna
 FINAL_INPUTS = --top-signoff $(SIGNOFF_TOP) --channel-signoff $(SIGNOFF_CHANNEL) \
   --channel-lib $(CHANNEL_ANTENNA_VIEWS)/cpm_channel_slow.lib
 
-.PHONY: signoff signoff-levels signoff-channel signoff-top signoff-scripts
-signoff:
+.PHONY: signoff-1.1 signoff-levels signoff-channel signoff-top signoff-scripts
+signoff-1.1:
 	status=0; \
 	$(MAKE) -j4 -k signoff-levels strict-antenna || status=1; \
 	$(MAKE) signoff-scripts || status=1; \
@@ -669,3 +673,151 @@ signoff-1.0: $(TOP)/views.done
 	signoff run signoff/cpm_channel.toml -j $(CHANNEL_SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/cpm_channel || status=1; \
 	signoff run signoff/cpm_top.toml -j $(TOP_SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/cpm_top || status=1; \
 	exit $$status
+
+# release 1.2: a functional ECO of the clock unit on release 1.1.1's routed top. The RTL
+# change is a patch that is applied to a copy of rtl/, and the copy is synthesized as the
+# ECO's reference netlist
+CLOCK_ECO_RTL = $(shell $(PYTHON) scripts/rtl_files.py designs/cpm_top_clock_eco.json)
+CLOCK_ECO_PATCHES = eco/clock_reset.patch eco/tb_reset_sequence.patch
+CLOCK_ECO_SYNTH = $(TOP)/results/ihp-sg13g2/cpm_top/clock_eco/1_2_yosys.v
+
+.PHONY: clock-eco-rtl clock-eco-synth
+clock-eco-rtl: $(CLOCK_ECO_DIR)/rtl.done
+clock-eco-synth: $(TOP)/clock_eco_synth.done
+
+$(CLOCK_ECO_DIR)/rtl.hash: FORCE
+	$(call update_hash,--config flow/cpm_top/config.mk --stage synth rtl/*.v tb/* $(CLOCK_ECO_PATCHES))
+
+$(CLOCK_ECO_DIR)/rtl.done: $(CLOCK_ECO_DIR)/rtl.hash
+	rm -rf $(CLOCK_ECO_DIR)/rtl $(CLOCK_ECO_DIR)/tb
+	mkdir -p $(CLOCK_ECO_DIR)
+	cp -r rtl tb $(CLOCK_ECO_DIR)/
+	for patch in $(CLOCK_ECO_PATCHES); do patch -s -p1 -d $(CLOCK_ECO_DIR) < $$patch || exit 1; done
+	cp $< $@
+
+$(TOP)/clock_eco_synth.hash: $(CLOCK_ECO_DIR)/rtl.hash FORCE
+	$(call update_hash,--config flow/cpm_top/config.mk --stage synth --after $< $(TOP_SDC))
+
+$(TOP)/clock_eco_synth.done: $(TOP)/clock_eco_synth.hash $(CLOCK_ECO_DIR)/rtl.done
+	$(TOP_ORFS) FLOW_VARIANT=clock_eco RTL_FILES="$(CLOCK_ECO_RTL)" do-yosys-canonicalize do-yosys
+	cp $< $@
+
+# the ECO starts from the antenna database of release 1.1.1. The clock unit's change comes
+# first, then the antenna step of release 1.1.1 on the rerouted nets
+CLOCK_ECO = $(TOP)/results/ihp-sg13g2/cpm_top/clock_eco
+CLOCK_ECO_VIEWS = $(TOP)/views_clock_eco
+CLOCK_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=clock_eco CHANNEL_VIEWS=$(CURDIR)/$(CHANNEL_ANTENNA_VIEWS)
+CLOCK_ECO_SCRIPTS = flow/scripts/clock_eco.tcl flow/scripts/reset_tree.tcl flow/scripts/reset_tree_sizes.tcl \
+  $(ANTENNA_SCRIPTS) scripts/block_picture.tcl
+
+.PHONY: cpm_top-clock-eco handoff-1.2
+cpm_top-clock-eco: $(TOP)/clock_eco.done
+handoff-1.2: $(TOP)/clock_eco_views.done
+
+$(TOP)/clock_eco.hash: $(TOP)/antenna.hash $(TOP)/clock_eco_synth.hash FORCE
+	$(call update_hash,--config flow/cpm_top/config.mk --stage eco --after $< $(CLOCK_ECO_SCRIPTS) $(TOP)/clock_eco_synth.hash)
+
+$(TOP)/clock_eco.done: $(TOP)/clock_eco.hash $(TOP)/antenna.done $(TOP)/clock_eco_synth.done
+	rm -f $(CLOCK_ECO)/6_* $(TOP)/logs/ihp-sg13g2/cpm_top/clock_eco/6_*
+	cp $(TOP_ANTENNA)/6_final.odb $(TOP_ANTENNA)/6_final.sdc $(CLOCK_ECO)/
+	$(CLOCK_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_eco.tcl RUN_LOG_NAME_STEM=6_clock_eco
+	cp $(CLOCK_ECO)/6_1_fill.odb $(CLOCK_ECO)/6_final.odb
+	cp $(CLOCK_ECO)/6_1_fill.sdc $(CLOCK_ECO)/6_final.sdc
+	$(CLOCK_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/antenna_eco.tcl RUN_LOG_NAME_STEM=6_antenna \
+	  ANTENNA_ECO_RATIO=$(ANTENNA_ECO_RATIO) ANTENNA_ECO_LAYERS=Metal2-TopMetal1
+	cp $(CLOCK_ECO)/6_1_fill.sdc $(CLOCK_ECO)/6_final.sdc
+	$(CLOCK_ECO_ORFS) do-6_report do-gds
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(CLOCK_ECO)/6_final.odb \
+	  IMAGE_FILE=$(CURDIR)/$(TOP)/cpm_top_clock_eco.png IMAGE_WIDTH=600 openroad -no_init -exit scripts/layout_image.tcl
+	convert $(TOP)/cpm_top_clock_eco.png -colors 64 $(TOP)/cpm_top_clock_eco.png
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(CLOCK_ECO)/6_final.odb IMAGE_FILE=$(CURDIR)/$(TOP)/cpm_top_clock_eco_blocks.png \
+	  IMAGE_WIDTH=480 openroad -no_init -exit scripts/block_picture.tcl
+	convert $(TOP)/cpm_top_clock_eco_blocks.png -colors 16 $(TOP)/cpm_top_clock_eco_blocks.png
+	cp $< $@
+
+# views of release 1.2: the unchanged views script, then the pins' antenna figures, which the
+# abstract leaves out, from the layout
+$(TOP)/clock_eco_views.hash: $(TOP)/clock_eco.hash FORCE
+	$(call update_hash,--config flow/cpm_top/config.mk --stage views --after $< flow/scripts/write_views.tcl \
+	  flow/scripts/write_mode_sdc.tcl scripts/lef_antenna.tcl $(TOP_SDC))
+
+$(TOP)/clock_eco_views.done: $(TOP)/clock_eco_views.hash $(TOP)/clock_eco.done
+	rm -rf $(CLOCK_ECO_VIEWS)
+	mkdir -p $(CLOCK_ECO_VIEWS)
+	for corner in slow fast typ; do \
+	  $(CLOCK_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_CORNER=$$corner VIEWS_DIR=$(CURDIR)/$(CLOCK_ECO_VIEWS) || exit 1; \
+	done
+	for mode in func standby shift; do \
+	  $(CLOCK_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_mode_sdc.tcl RUN_LOG_NAME_STEM=sdc_$$mode \
+	    VIEW_MODE=$$mode VIEWS_DIR=$(CURDIR)/$(CLOCK_ECO_VIEWS) || exit 1; \
+	done
+	LEF_ANTENNA_PLACEHOLDER
+	cp $(CLOCK_ECO)/6_final.gds $(CLOCK_ECO_VIEWS)/cpm_top.gds
+	cp $(CLOCK_ECO)/6_final.v $(CLOCK_ECO_VIEWS)/cpm_top.v
+	cp $(CLOCK_ECO)/6_final.spef $(CLOCK_ECO_VIEWS)/cpm_top.spef
+	cp $< $@
+
+# sign-off of release 1.2: the partition's antenna configuration of release 1.1.1 and the top's
+# ECO configuration, the strict antenna readings, then the project's own scripts on the ECO's
+# database and netlist. The top's start database is read once more by sign-off's extraction,
+# for the reset slew script's bad input
+SIGNOFF_TOP_1_2 = build/signoff/cpm_top_clock_eco
+CLOCK_ECO_START = $(CLOCK_ECO_DIR)/start_parasitics
+FINAL_INPUTS_1_2 = --top-signoff $(SIGNOFF_TOP_1_2) --channel-signoff $(SIGNOFF_CHANNEL) \
+  --channel-lib $(CHANNEL_ANTENNA_VIEWS)/cpm_channel_slow.lib
+
+.PHONY: signoff signoff-levels-1.2 signoff-top-1.2 strict-antenna-1.2 strict-antenna-top-1.2 signoff-scripts-1.2
+signoff:
+	status=0; \
+	$(MAKE) -j4 -k signoff-levels-1.2 strict-antenna-1.2 || status=1; \
+	$(MAKE) signoff-scripts-1.2 || status=1; \
+	exit $$status
+
+signoff-levels-1.2: signoff-channel signoff-top-1.2
+
+signoff-top-1.2: handoff-1.2 signoff-channel
+	status=0; \
+	signoff run signoff/cpm_top_clock_eco.toml -j $(TOP_SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_TOP_1_2) || status=1; \
+	for corner in slow fast typ; do \
+	  cp $(SIGNOFF_TOP_1_2)/parasitics/$${corner}_*.spef $(CLOCK_ECO_VIEWS)/cpm_top_$$corner.spef || status=1; \
+	done; \
+	exit $$status
+
+strict-antenna-1.2: strict-antenna-channel strict-antenna-top-1.2 strict-antenna-bad-input
+
+strict-antenna-top-1.2: $(TOP)/clock_eco.done $(CHANNEL)/antenna_views.done
+	bash scripts/strict_antenna.sh --gds $(CLOCK_ECO)/6_final.gds --merge $(CHANNEL_ANTENNA_VIEWS)/cpm_channel.gds \
+	  --top cpm_top --threads 3 --out $(STRICT_ANTENNA)/cpm_top_clock_eco
+
+$(CLOCK_ECO_START)/done: $(TOP)/antenna.done
+	signoff run signoff/cpm_top_antenna.toml --only parasitics --out $(CLOCK_ECO_START)
+	touch $@
+
+signoff-scripts-1.2: $(CLOCK_ECO_START)/done
+	status=0; \
+	$(FLOORPLAN_CHECK) DESIGN_CONFIG=$(CURDIR)/flow/cpm_channel/config.mk FLOW_VARIANT=antenna RUN_LOG_NAME_STEM=check_floorplan_final \
+	  CHECK_LEVEL=cpm_channel CHECK_ODB=$(CURDIR)/$(CHANNEL_ANTENNA)/6_final.odb || status=1; \
+	$(FLOORPLAN_CHECK) DESIGN_CONFIG=$(CURDIR)/flow/cpm_top/config.mk FLOW_VARIANT=clock_eco RUN_LOG_NAME_STEM=check_floorplan_final \
+	  CHECK_LEVEL=cpm_top CHECK_ODB=$(CURDIR)/$(CLOCK_ECO)/6_final.odb || status=1; \
+	$(MAKE) test-scan SCAN_TOP_NETLIST=$(CLOCK_ECO)/6_final.v || status=1; \
+	$(MAKE) test-power-cycle POWER_CYCLE_NETLIST=$(CLOCK_ECO)/6_final.v || status=1; \
+	$(MAKE) flat-timing FLAT_INPUTS="$(FINAL_INPUTS_1_2)" || status=1; \
+	$(MAKE) clock-insertion FLAT_INPUTS="$(FINAL_INPUTS_1_2)" || status=1; \
+	$(MAKE) test-latency LATENCY_RTL=$(CURDIR)/$(CLOCK_ECO_DIR)/rtl || status=1; \
+	$(MAKE) check-upf UPF_NETLIST=$(CLOCK_ECO)/6_final.v || status=1; \
+	RESET_X_PLACEHOLDER \
+	$(MAKE) test-clock-reset CLOCK_RESET_NETLIST=$(CLOCK_ECO)/6_final.v || status=1; \
+	RESET_SLEW_PLACEHOLDER \
+	exit $$status
+
+# clock and reset simulation of release 1.2: the patched RTL, a netlist of the top with the
+# partitions as RTL, and release 1.1.1's RTL as the failing case
+CLOCK_RESET_NETLIST ?= $(CLOCK_ECO_SYNTH)
+
+.PHONY: test-clock-reset
+test-clock-reset: $(CLOCK_ECO_DIR)/rtl.done
+	bash tests/cases/clock_reset_split_release.sh
+	CLOCK_RESET_WORK=build/clock_reset/rtl bash tests/clock_reset/run.sh --rtl $(CLOCK_ECO_DIR)/rtl
+	CLOCK_RESET_WORK=build/clock_reset/netlist bash tests/clock_reset/run.sh --netlist $(CLOCK_RESET_NETLIST) \
+	  --rtl $(CLOCK_ECO_DIR)/rtl

@@ -226,3 +226,134 @@ and the top open on five classes. Each class and its cover:
        database is written with the floorplan, whose inputs include the views.
      - one ``make signoff`` in a fresh clone (run 011)
 
+
+Release 1.2: clock unit
+=======================
+
+Reading release 1.1.1 showed one functional fault and two layout weaknesses around
+``u_clock`` (RC1 to RC3). The first plan for release 1.2 was reviewed before any change
+(E1 to E5), and the change that followed, with the specification's clocking and reset
+sections and the RTL patch, was reviewed again by working cases through it (CR1 to CR7).
+That second review found no fault in the patched logic. It worked, without a fault, the
+release of ``rst_n`` at 29 offsets across the clk period, a first stage resolving either
+way, the first access after release at 14 offsets, assertion at 58 offsets in both clk
+phases and in mid-traffic, the power sequence and standby, scan shift, capture and exit,
+and recovery and removal of ``rst_cfg_n`` as static timing checks them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - RC1
+     - ``u_clk_reset`` and ``u_cfg_reset`` sample the release of ``rst_n`` apart. Where
+       ``u_cfg_reset`` catches it at e0 and ``u_clk_reset`` at e1, clk_cfg rises at e1 and
+       e2 with the clk_cfg domain out of reset, and an access presented in that first
+       cycle has about 0.7 ns of its input budget left instead of 7.9 ns.
+     - high
+     - ``rst_n`` is sampled by ``u_clk_reset`` alone, and ``rst_cfg_n`` comes from
+       ``cfg_release``, a clk register cleared by ``rst_clk_n``, one clk cycle later on an
+       edge that is no clk_cfg edge.
+     - ``make test-clock-reset`` on the patched RTL and the ECO's netlist; release 1.1.1's
+       RTL fails it (``tests/cases/clock_reset_split_release.sh``)
+   * - RC2
+     - The block's worst setup path runs from ``u_clk_reset/stage2`` at a tap leaf (3.50
+       ns) to the clk_cfg gate's enable on the trunk (0.51 ns), and 2.91 ns of its 3.57 ns
+       data path is the repair buffering of ``clk_cfg_phase``'s fanout, which the enable
+       shares.
+     - medium
+     - The enable gets a NAND gate beside ``phase`` and a buffer for the wire to the gate,
+       on a net of its own. Its launch stays on the balanced tree.
+     - ``signoff run`` of cpm_top_clock_eco, setup (run 014)
+   * - RC3
+     - ``rst_clk_n`` reaches 1,807 loads through 293 buffers, 292 of them
+       ``sg13g2_buf_1``, in chains of up to eleven with slews up to 0.89 ns at the slow
+       corner. ``rst_cfg_n`` was built the same way (187 buffers, 182 of them
+       ``sg13g2_buf_1``).
+     - low
+     - Both trees are planned again from where their loads lie, with no ``sg13g2_buf_1``
+       and every driver within 0.3 ns.
+     - ``scripts/reset_slew.sh`` on the ECO's database, and its failing case on release
+       1.1.1's (run 014)
+   * - E1
+     - A register on the trunk beside the gate, set from ``rst_clk_n``, is released about
+       3.9 ns after e1 and samples at e1 + 0.5 ns, so it stays 1 through cycle 1 and
+       clk_cfg rises at e2 and e3, one clk period apart. Static timing passes it.
+     - high
+     - No register on the trunk. The enable keeps its launch on the balanced tree and gets
+       a net of its own.
+     - ``make test-clock-reset``
+   * - E2
+     - An exact one-cycle-early enable must read the synchronizer's first stage, and
+       release 1.1.1 itself splits as in RC1.
+     - high
+     - As RC1.
+     - ``make test-clock-reset``, with release 1.1.1's RTL as its failing case
+   * - E3
+     - A register clocked on the trunk reads about 3.2 ns of skew (0.515 ns against 3.678
+       ns at the slow corner) under the skew figure that DR9 settled.
+     - high
+     - As E1: no register off the balanced tree.
+     - ``make clock-insertion`` at three corners (run 014)
+   * - E4
+     - Scanning a trunk register needs a lockup latch and rewired neighbours, with hold
+       about -1.1 ns at the fast corner in shift.
+     - medium
+     - Moot with E1. ``cfg_release`` joins a chain after a flop of its own clk leaf, and
+       the frozen check's exceptions name every scan cell whose input moves.
+     - ``make test-scan`` on the ECO's netlist, and the frozen check (run 014)
+   * - E5
+     - Antenna figures written by the shared views script would rerun the partition's
+       views, which the top's floorplan database holds, so release 1.0's top would not
+       rebuild to its digest.
+     - medium
+     - Only the top's LEF of release 1.2 gains antenna figures, in a step of its own after
+       the unchanged views script.
+     - digests of release 1.0's and 1.1.1's databases (run 014)
+   * - CR1
+     - The integration notes and a constraint comment say that ``rst_n`` is released
+       through a synchronizer in each clock, which is no longer so.
+     - low
+     - The integration notes state the new release. The comment in the top's port
+       constraints is release 1.0's and stays, since its constraints are not changed.
+     - documents of release 1.2
+   * - CR2
+     - e0 was stated from the rise of ``rst_n`` at the pins, but ``rst_n`` and the clock
+       reach the synchronizer about 2.5 ns apart, so at the pins e3 can be the third clk
+       edge after the rise.
+     - low
+     - e0 is defined at the synchronizer's first stage, and the pins see e3 at the third
+       to fifth clk edge after ``rst_n`` rises.
+     - specification, section Reset; interface specification, section Resets
+   * - CR3
+     - The release table left out ``phase`` toggling from e2 and ``clk_cfg_phase`` falling
+       after e1.
+     - low
+     - The table lists both.
+     - bench ``resets`` checks ``clk_cfg_phase`` over e0 to e5
+   * - CR4
+     - The specification called ``clk_cfg_phase`` a register, but it is forced high
+       asynchronously while ``rst_clk_n`` is low.
+     - low
+     - The text says so.
+     - specification, section Clocks and resets
+   * - CR5
+     - The four-state reset simulation compiled only ``rtl/``, so the patched RTL had not
+       been through it.
+     - low
+     - The simulation takes an RTL folder and a netlist, and runs on the ECO's netlist.
+     - ``tests/reset_x/run.sh`` in ``make signoff`` (run 014)
+   * - CR6
+     - The ECO's sign-off configuration held a placeholder reason in its frozen table.
+     - low
+     - The reason is written out.
+     - signoff/cpm_top_clock_eco.toml
+   * - CR7
+     - The new comment in the RTL patch did not follow the team's comment style.
+     - low
+     - Shortened to one lower-case line.
+     - eco/clock_reset.patch

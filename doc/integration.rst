@@ -272,7 +272,9 @@ Reset and test
 ==============
 
 ``rst_n`` is asynchronous and active low. It resets the whole top and is released through
-a reset synchronizer in each clock. It must be held asserted while VDD_AON comes up,
+one reset synchronizer on ``clk``. The ``clk_cfg`` domain leaves reset one ``clk`` cycle
+later, from a ``clk`` register, so that its first cycle is two ``clk`` periods long
+(block specification, section Reset). It must be held asserted while VDD_AON comes up,
 because the enables of the partition clock gates are undefined until then, and the
 partition clocks stop at the first low phase of ``clk`` after it is asserted. After
 ``rst_n`` rises, the control port accepts an access within four ``clk_cfg`` cycles.
@@ -280,7 +282,7 @@ partition clocks stop at the first low phase of ``clk`` after it is asserted. Af
 Every flop is on one of 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``.
 Chains 0 to 3 are the top's, and chains 4c+4 to 4c+7 are those of partition c. Shift runs
 at 25 MHz (40 ns) in mode shift, with ``scan_en`` and ``scan_mode`` high and both rails
-on. ``scan_mode`` holds every clock gate open, bypasses the reset synchronizers, opens the
+on. ``scan_mode`` holds every clock gate open, bypasses both domains' resets, opens the
 clamps and the partition input gating, and holds ``rail_mod_en`` high. ``rst_n`` must be
 asserted after every scan session. Outside scan mode every ``scan_out`` reads 0.
 

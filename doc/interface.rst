@@ -268,7 +268,7 @@ Resets
 =============  =================================================================================
 Reset          Effect
 =============  =================================================================================
-rst_n          Asserted asynchronously, released through a synchronizer in each clock. Resets
+rst_n          Asserted asynchronously, released through one synchronizer on clk. Resets
                every register of the top to its reset value, the power state to OFF (rail
                off, clamps closed, partition clocks stopped, inputs gated low), every channel
                to idle and the slave to idle. ``rail_mod_en`` falls as rst_n is asserted. The
@@ -281,10 +281,29 @@ srst           Resets every flop of the partitions, and nothing in the top. It i
 No port accepts a transfer while the logic behind it is in reset. While rst_n is low, and
 until the clk_cfg domain has left reset, ``cfg_awready``, ``cfg_wready``, ``cfg_arready``,
 ``cfg_bvalid`` and ``cfg_rvalid`` are low. While the clk domain is in reset, the clk_cfg
-gate is held open so that the clk_cfg reset synchronizer sees edges, and
-``clk_cfg_phase`` is high. An access presented in the first cycle after rst_n rises is
-accepted once the slave has left reset, within four clk_cfg cycles. A
-pulse-table access or ARM during a partition reset (state RESET) answers SLVERR.
+gate is held open and ``clk_cfg_phase`` is high.
+
+The release runs on the clk edges below. The first stage of the synchronizer captures the
+high rst_n at e0, the first clk edge at the stage after rst_n reaches it, or at the next
+edge where rst_n arrives within the stage's recovery and removal window and the stage
+resolves low. At the pins, e3 is the third to fifth clk edge after rst_n rises.
+
+=========  ================================================  ============  ===============
+clk edge   Change after the edge                             clk_cfg edge  clk_cfg_phase
+                                                                           before the edge
+=========  ================================================  ============  ===============
+e0         synchronizer's first stage high                   yes           high
+e1         clk domain out of reset                           yes           high
+e2         clk_cfg domain out of reset                       no            low
+e3         first clk_cfg edge with the slave out of reset    yes           high
+e4, e5     none                                              no, yes       low, high
+=========  ================================================  ============  ===============
+
+Every clk_cfg cycle after reset, the first included, is two clk periods long, so inputs
+that the host drives from e1 reach the slave at e3 with the same timing as in any other
+cycle. An access presented in the first clk_cfg cycle after reset ends, or earlier, is
+accepted within four clk_cfg cycles of e3 and completes with its normal response. A pulse-table access or ARM during a
+partition reset (state RESET) answers SLVERR.
 
 rail_mod_pgood
 --------------

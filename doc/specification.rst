@@ -367,22 +367,16 @@ clk (shift)   port ``clk``                         40 ns       every flop, all c
 
 clk_cfg is made by a clock gate rather than a divider flop, so both clocks share one root
 and every clk_cfg edge is a clk edge. Paths between them are synchronous and timed.
-``clk_cfg_phase`` is a register on clk that is high in the cycle that ends with a clk_cfg
-rising edge.
+``clk_cfg_phase`` is the clk register ``phase``, forced high while ``rst_clk_n`` is low, so
+it is high in every cycle that ends with a clk_cfg rising edge.
 
 The gate is clocked on the trunk, about 0.5 ns from ``clk`` at the slow corner. Its
 enable comes from ``phase`` and the clk reset synchronizer, which hang from tap 2's leaves
-at about 3.5 ns, so about 3 ns of skew lies between launch and capture. A respin would
-launch the enable from the trunk's end of the tree instead. A register beside the gate,
-clocked from the trunk ahead of the tap's delay cells and leaf buffers, drives the gate's
-enable pin alone. Its input is the enable computed a cycle early from ``phase`` and both
-synchronizer stages, so the gate opens on the same edges as before. Launch and capture then
-see about the same insertion. The roughly 3 ns of skew moves to that register's own inputs,
-which pass through a gate or two and no fanout buffers.
-
-``rst_n`` is asserted asynchronously and released through a reset synchronizer in each
-clock. It resets the whole top. Each partition has its own synchronous reset ``srst`` from
-the power-state controller. ``rail_mod_pgood`` passes a two-flop synchronizer.
+at about 3.5 ns, so about 3 ns of skew lies between launch and capture. The enable pin
+therefore has a net of its own, driven by its own gate from the outputs of ``phase`` and
+the synchronizer, ahead of the buffers that carry ``clk_cfg_phase`` to its loads. Its path
+is the skew, two gates and one wire. No register is clocked from the trunk, since the skew
+figure counts every register and SRAM clock pin.
 
 ==========  ======================================  ===========================================
 Mode        State                                   Held by case analysis
@@ -393,11 +387,93 @@ standby     VDD_MOD off, top live                   as func, with the clamps clo
 shift       scan shift at 25 MHz, both rails on     scan_en = 1, scan_mode = 1
 ==========  ======================================  ===========================================
 
-``scan_mode`` holds every clock gate open, bypasses the reset synchronizers to ``rst_n``,
+``scan_mode`` holds every clock gate open, bypasses both domains' resets to ``rst_n``,
 opens the clamps and the input gating, and holds ``rail_mod_en`` high, so that shifting
 never switches the rail. ``rst_n`` must be asserted after a scan session. The partition is
 unpowered in standby, so its own standby mode times the wake-up state that ends standby:
 rail on, clock running, ``srst`` high.
+
+Reset
+-----
+
+``rst_n`` is asserted asynchronously and sampled in one place, the clk reset synchronizer
+``u_clk_reset``. Its output ``rst_clk_n`` resets the clk domain and clears
+``cfg_release``, a clk register whose output is ``rst_cfg_n``, the clk_cfg domain's reset.
+Assertion passes through both at once, and the gate opens as soon as ``rst_clk_n`` falls.
+While ``rst_clk_n`` is low the gate passes every clk edge and ``clk_cfg_phase`` is high,
+with the clk_cfg domain held in reset. ``rst_n`` resets the whole top. Each partition has
+its own synchronous reset ``srst`` from the power-state controller.
+
+Release takes the clk edges below, where e0 is the first clk edge at which the
+synchronizer's first stage captures the high ``rst_n``. That is the first edge at the stage
+after ``rst_n`` reaches its reset pin, or the next one where ``rst_n`` arrives within the
+stage's recovery and removal window and the stage resolves low.
+
+=========  ===============================================  ============  ===============
+clk edge   Change after the edge                            clk_cfg edge  clk_cfg_phase
+                                                                          before the edge
+=========  ===============================================  ============  ===============
+e0         first stage high                                 yes           high
+e1         ``rst_clk_n`` high, clk domain out of reset,     yes           high
+           ``clk_cfg_phase`` low
+e2         ``cfg_release``, ``rst_cfg_n`` and ``phase``     no            low
+           high
+e3         first edge of the clk_cfg domain out of reset,   yes           high
+           ``phase`` low
+e4         ``phase`` high                                   no            low
+e5         ``phase`` low                                    yes           high
+=========  ===============================================  ============  ===============
+
+The clk domain runs from e2 and the clk_cfg domain from e3, two clk periods after the last
+clk_cfg edge of reset, so every clk_cfg cycle out of reset is 14.284 ns long. ``rst_n`` and
+the clock reach the synchronizer with different delays, so at the block's pins e3, the
+first clk_cfg edge with the control port out of reset, is the third to fifth clk edge after
+``rst_n`` rises. ``rst_cfg_n`` rises after a clk edge that is no
+clk_cfg edge, so its recovery and removal at the clk_cfg registers each have a whole clk
+period. ``cfg_release`` is on a scan chain like every flop, and ``scan_mode`` bypasses it
+to ``rst_n`` as it bypasses the synchronizer. ``rail_mod_pgood`` passes a two-flop
+synchronizer.
+
+Reset feed
+----------
+
+``rst_clk_n`` reaches 1,808 reset pins (1,806 flops, ``cfg_release`` and the NAND gate of
+``clk_cfg_phase``) and ``rst_cfg_n`` 1,160, spread over the logic column, about 530 um by
+2.8 mm. Each is fed by a buffer tree planned from where its loads lie. Reset release is
+timed to one clk period at every load, so the tree needs no balance. It must keep every
+driver's output slew within 0.3 ns at the slow corner and every net within the kit's
+fanout limit of eight.
+
+The loads are grouped by halving the longer side of their box at the median until a group
+holds at most eight loads and the largest buffer drives its estimated load from the group's
+centre. Each group gets the smallest buffer that drives that load with 0.22 ns of output
+slew, placed at the centre. The buffers are then grouped in the same way, level by level,
+until one buffer beside the mux drives the rest, and a group of one goes up a level with no
+buffer of its own. The estimated load is the pins' capacitance plus 0.2 fF/um of wire over
+1.5 times the half perimeter of the group with its driver (1.1 times for three loads or
+fewer). The buffer sizes come from the kit's slow-corner Liberty tables.
+
+==========  =====================================
+Buffer      Load at 0.22 ns output slew (slow)
+==========  =====================================
+buf_2       66 fF
+buf_4       130 fF
+buf_8       262 fF
+buf_16      525 fF
+==========  =====================================
+
+With 1,808 loads and eight loads a net, ``rst_clk_n`` needs at least four levels of
+buffers (8^3 = 512 < 1,808), and the column's length adds one where the top net would
+exceed 525 fF. ``sg13g2_buf_1`` is never used. The trees of release 1.2 are built by the
+clock unit's ECO on the routed database, and its run record gives their figures.
+
+A respin's base flow would build the same nets in two steps, neither of which has run. In
+placement, both reset nets and the clock gate's enable net are marked dont_touch before the
+flow's electrical repair, so that no repair buffer lands on them. After clock tree
+synthesis and before global routing, a reset tree step runs the planner above on the placed
+loads of each reset, and the enable is made by query: a NAND gate of ``phase``'s inverse and
+``rst_clk_n`` beside ``phase``, with a buffer sized for the wire to the gate, on a net that
+drives the gate's enable pin alone and keeps its dont_touch through timing repair.
 
 Test
 ====
