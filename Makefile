@@ -539,22 +539,25 @@ test-latency:
 HANDOFF_REPORTS = build/handoff_reports
 HANDOFF_TOP_RUN ?= run 009
 HANDOFF_CHANNEL_RUN ?= run 009
+HANDOFF_SIGNOFF_TOP ?= $(SIGNOFF_TOP_1_2)
+HANDOFF_TOP_CONFIG ?= signoff/cpm_top_clock_eco.toml
+HANDOFF_TOP_ODB ?= $(CLOCK_ECO)/6_final.odb
 
 .PHONY: handoff-reports
 handoff-reports:
 	rm -rf $(HANDOFF_REPORTS)
 	mkdir -p $(HANDOFF_REPORTS)
 	status=0; \
-	WORK=$(HANDOFF_REPORTS)/tests/ir_map bash tests/cases/ir_map_bad_input.sh $(SIGNOFF_TOP) || status=1; \
-	WORK=$(HANDOFF_REPORTS)/tests/ir_budget bash tests/cases/ir_budget_bad_input.sh $(SIGNOFF_TOP) \
+	WORK=$(HANDOFF_REPORTS)/tests/ir_map bash tests/cases/ir_map_bad_input.sh $(HANDOFF_SIGNOFF_TOP) || status=1; \
+	WORK=$(HANDOFF_REPORTS)/tests/ir_budget bash tests/cases/ir_budget_bad_input.sh $(HANDOFF_SIGNOFF_TOP) \
 	  $(SIGNOFF_CHANNEL) || status=1; \
-	PINS_ODB=$(CURDIR)/$(TOP_ANTENNA)/6_final.odb PINS_RST=$(CURDIR)/$(HANDOFF_REPORTS)/pins_cpm_top.rst \
+	PINS_ODB=$(CURDIR)/$(HANDOFF_TOP_ODB) PINS_RST=$(CURDIR)/$(HANDOFF_REPORTS)/pins_cpm_top.rst \
 	  openroad -no_init -exit scripts/pin_table.tcl > $(HANDOFF_REPORTS)/pins_cpm_top.log 2>&1 || status=1; \
-	$(PYTHON) scripts/ir_map.py $(SIGNOFF_TOP) --config signoff/cpm_top_antenna.toml --label "$(HANDOFF_TOP_RUN)" \
+	$(PYTHON) scripts/ir_map.py $(HANDOFF_SIGNOFF_TOP) --config $(HANDOFF_TOP_CONFIG) --label "$(HANDOFF_TOP_RUN)" \
 	  --out $(HANDOFF_REPORTS) --rst $(HANDOFF_REPORTS)/ir_cpm_top.rst > $(HANDOFF_REPORTS)/ir_cpm_top.txt 2>&1 || status=1; \
 	$(PYTHON) scripts/ir_map.py $(SIGNOFF_CHANNEL) --config signoff/cpm_channel_antenna.toml --label "$(HANDOFF_CHANNEL_RUN)" \
 	  --out $(HANDOFF_REPORTS) --rst $(HANDOFF_REPORTS)/ir_cpm_channel.rst > $(HANDOFF_REPORTS)/ir_cpm_channel.txt 2>&1 || status=1; \
-	$(PYTHON) scripts/ir_budget.py --top $(SIGNOFF_TOP) --top-label "$(HANDOFF_TOP_RUN)" \
+	$(PYTHON) scripts/ir_budget.py --top $(HANDOFF_SIGNOFF_TOP) --top-label "$(HANDOFF_TOP_RUN)" \
 	  --partition $(SIGNOFF_CHANNEL) --partition-label "$(HANDOFF_CHANNEL_RUN)" \
 	  --rail VDD_AON= --rail VDD_MOD=VDD --rail VSS=VSS > $(HANDOFF_REPORTS)/ir_budget.txt 2>&1 || status=1; \
 	cat $(HANDOFF_REPORTS)/pins_cpm_top.rst $(HANDOFF_REPORTS)/ir_cpm_top.txt $(HANDOFF_REPORTS)/ir_cpm_channel.txt \
@@ -752,7 +755,12 @@ $(TOP)/clock_eco_views.done: $(TOP)/clock_eco_views.hash $(TOP)/clock_eco.done
 	  $(CLOCK_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_mode_sdc.tcl RUN_LOG_NAME_STEM=sdc_$$mode \
 	    VIEW_MODE=$$mode VIEWS_DIR=$(CURDIR)/$(CLOCK_ECO_VIEWS) || exit 1; \
 	done
-	LEF_ANTENNA_PLACEHOLDER
+	bash tests/cases/lef_antenna_bad_input.sh --odb $(CLOCK_ECO)/6_final.odb --lef $(CLOCK_ECO_VIEWS)/cpm_top.lef \
+	  --out build/tests/lef_antenna_bad_input
+	ODB=$(CLOCK_ECO)/6_final.odb LEF_IN=$(CLOCK_ECO_VIEWS)/cpm_top.lef LEF_OUT=$(CLOCK_ECO_VIEWS)/cpm_top_antenna.lef \
+	  openroad -no_init -exit scripts/lef_antenna.tcl > $(CLOCK_ECO_VIEWS)/lef_antenna.log 2>&1 || \
+	  { cat $(CLOCK_ECO_VIEWS)/lef_antenna.log; exit 1; }
+	mv $(CLOCK_ECO_VIEWS)/cpm_top_antenna.lef $(CLOCK_ECO_VIEWS)/cpm_top.lef
 	cp $(CLOCK_ECO)/6_final.gds $(CLOCK_ECO_VIEWS)/cpm_top.gds
 	cp $(CLOCK_ECO)/6_final.v $(CLOCK_ECO_VIEWS)/cpm_top.v
 	cp $(CLOCK_ECO)/6_final.spef $(CLOCK_ECO_VIEWS)/cpm_top.spef
@@ -806,9 +814,15 @@ signoff-scripts-1.2: $(CLOCK_ECO_START)/done
 	$(MAKE) clock-insertion FLAT_INPUTS="$(FINAL_INPUTS_1_2)" || status=1; \
 	$(MAKE) test-latency LATENCY_RTL=$(CURDIR)/$(CLOCK_ECO_DIR)/rtl || status=1; \
 	$(MAKE) check-upf UPF_NETLIST=$(CLOCK_ECO)/6_final.v || status=1; \
-	RESET_X_PLACEHOLDER \
+	RESET_X_WORK=build/reset_x/rtl_1.2 bash tests/reset_x/run.sh --rtl $(CLOCK_ECO_DIR)/rtl || status=1; \
+	RESET_X_WORK=build/reset_x/netlist_1.2 bash tests/reset_x/run.sh --netlist $(CLOCK_ECO)/6_final.v \
+	  --rtl $(CLOCK_ECO_DIR)/rtl || status=1; \
 	$(MAKE) test-clock-reset CLOCK_RESET_NETLIST=$(CLOCK_ECO)/6_final.v || status=1; \
-	RESET_SLEW_PLACEHOLDER \
+	bash scripts/reset_slew.sh --odb $(CLOCK_ECO)/6_final.odb --spef $(SIGNOFF_TOP_1_2)/parasitics/slow_1p08V_125C.spef \
+	  --channel-lib $(CHANNEL_ANTENNA_VIEWS)/cpm_channel_slow.lib --out build/reset_slew/clock_eco || status=1; \
+	bash tests/cases/reset_slew_bad_input.sh --odb $(TOP_ANTENNA)/6_final.odb \
+	  --spef $(CLOCK_ECO_START)/parasitics/slow_1p08V_125C.spef \
+	  --channel-lib $(CHANNEL_ANTENNA_VIEWS)/cpm_channel_slow.lib --out build/reset_slew/bad_input || status=1; \
 	exit $$status
 
 # clock and reset simulation of release 1.2: the patched RTL, a netlist of the top with the

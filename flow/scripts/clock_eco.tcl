@@ -275,11 +275,7 @@ source $::env(PROJECT_DIR)/flow/scripts/reset_tree_sizes.tcl
 foreach {label net prefix} [list rst_clk_n $clk_reset_net cpm_reset_clk rst_cfg_n $cfg_reset_net cpm_reset_cfg] {
   lassign [reset_tree_loads $net] loads buffers
   foreach inst $buffers {
-    set output [[$inst findITerm X] getNet]
     remove_inst $inst $label
-    if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
-      odb::dbNet_destroy $output
-    }
   }
   # the enable's gate and the root stay on the source net
   set loads [lsearch -all -inline -not -exact $loads [$enable_gate findITerm B]]
@@ -310,13 +306,17 @@ detailed_placement
 release_held
 check_placement
 
-# touched nets only
+# touched nets only; those left without pins go
 set rerouted 0
 foreach name [lsort [dict keys $touched]] {
   set net [$block findNet $name]
   if {$net eq "NULL"} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+  }
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    continue
   }
   incr rerouted
 }
@@ -355,7 +355,9 @@ for {set round 1} {$round <= 3} {incr round} {
       [expr {([$pin yMin] + [$pin yMax] - [$diode getHeight]) / 2}]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $net
-    odb::dbWire_destroy [$net getWire]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
     record added $inst antenna
     puts [format "  %-50s %6.1f at %s, diode %s" $name $ratio $layer [$inst getName]]
   }
