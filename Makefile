@@ -705,8 +705,8 @@ $(TOP)/clock_eco_synth.done: $(TOP)/clock_eco_synth.hash $(CLOCK_ECO_DIR)/rtl.do
 	$(TOP_ORFS) FLOW_VARIANT=clock_eco RTL_FILES="$(CLOCK_ECO_RTL)" do-yosys-canonicalize do-yosys
 	cp $< $@
 
-# the ECO starts from the antenna database of release 1.1.1. The clock unit's change comes
-# first, then the antenna step of release 1.1.1 on the rerouted nets
+# the ECO starts from the antenna database of release 1.1.1, and gives its rerouted nets
+# diodes by the antenna ECO's own margin
 CLOCK_ECO = $(TOP)/results/ihp-sg13g2/cpm_top/clock_eco
 CLOCK_ECO_VIEWS = $(TOP)/views_clock_eco
 CLOCK_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=clock_eco CHANNEL_VIEWS=$(CURDIR)/$(CHANNEL_ANTENNA_VIEWS)
@@ -723,11 +723,8 @@ $(TOP)/clock_eco.hash: $(TOP)/antenna.hash $(TOP)/clock_eco_synth.hash FORCE
 $(TOP)/clock_eco.done: $(TOP)/clock_eco.hash $(TOP)/antenna.done $(TOP)/clock_eco_synth.done
 	rm -f $(CLOCK_ECO)/6_* $(TOP)/logs/ihp-sg13g2/cpm_top/clock_eco/6_*
 	cp $(TOP_ANTENNA)/6_final.odb $(TOP_ANTENNA)/6_final.sdc $(CLOCK_ECO)/
-	$(CLOCK_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_eco.tcl RUN_LOG_NAME_STEM=6_clock_eco
-	cp $(CLOCK_ECO)/6_1_fill.odb $(CLOCK_ECO)/6_final.odb
-	cp $(CLOCK_ECO)/6_1_fill.sdc $(CLOCK_ECO)/6_final.sdc
-	$(CLOCK_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/antenna_eco.tcl RUN_LOG_NAME_STEM=6_antenna \
-	  ANTENNA_ECO_RATIO=$(ANTENNA_ECO_RATIO) ANTENNA_ECO_LAYERS=Metal2-TopMetal1
+	$(CLOCK_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_eco.tcl RUN_LOG_NAME_STEM=6_clock_eco \
+	  ANTENNA_ECO_RATIO=$(ANTENNA_ECO_RATIO)
 	cp $(CLOCK_ECO)/6_1_fill.sdc $(CLOCK_ECO)/6_final.sdc
 	$(CLOCK_ECO_ORFS) do-6_report do-gds
 	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(CLOCK_ECO)/6_final.odb \

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Write the except list of a [frozen] table from an ECO's change list.
 
-Each line of the change list is 'ACTION INSTANCE MASTER GROUP'. The list replaces the
+Each line of the change list is 'ACTION INSTANCE MASTER GROUP'. The removed cells replace the
 'except = [...]' array of the configuration, grouped with a comment for each group.
 """
 import argparse
@@ -9,12 +9,20 @@ import re
 import sys
 
 GROUPS = {
-    "clk_cfg_reset": "the clk_cfg domain's synchronizer, replaced by cfg_release on clk, and the mux it feeds",
-    "enable": "the clock gate, whose enable gets a net and a driver of its own",
-    "rst_clk_n": "rst_clk_n's buffers, replaced by its planned tree",
-    "rst_cfg_n": "rst_cfg_n's buffers, replaced by its planned tree",
-    "scan": "scan flops whose scan input moves as cfg_release joins a chain and the synchronizer leaves one",
-    "antenna": "antenna diodes on rerouted nets",
+    "clk_cfg_reset": {
+        "removed": "the clk_cfg synchronizer's two flops, whose work cfg_release takes over",
+        "added": "cfg_release, the clk register that releases the clk_cfg domain",
+        "changed": "the clk_cfg reset's scan-bypass mux, now fed by cfg_release",
+    },
+    "enable": {
+        "removed": "a buffer that drove the clock gate's enable alone",
+        "added": "the clock gate's own enable NAND gate and its driver",
+        "changed": "the clk_cfg clock gate, whose enable pin moves to that net",
+    },
+    "rst_clk_n": {"removed": "rst_clk_n's repair buffers", "added": "rst_clk_n's planned tree"},
+    "rst_cfg_n": {"removed": "rst_cfg_n's repair buffers", "added": "rst_cfg_n's planned tree"},
+    "scan": {"changed": "scan flops whose scan input moves as cfg_release joins a chain and the synchronizer leaves one"},
+    "antenna": {"added": "antenna diodes on rerouted nets"},
 }
 ACTIONS = ("removed", "added", "changed")
 
@@ -26,27 +34,24 @@ def main():
     args = parser.parse_args()
 
     entries = {}
-    removed = set()
     with open(args.changes) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
-            if len(fields) != 4 or fields[0] not in ACTIONS or fields[3] not in GROUPS:
+            if len(fields) != 4 or fields[3] not in GROUPS or fields[0] not in GROUPS[fields[3]]:
                 sys.exit(f"error: {args.changes}:{number}: cannot read '{line.rstrip()}'")
             action, name, _, group = fields
-            if action == "removed":
-                removed.add(name)
             entries.setdefault((group, action), []).append(name)
     if not entries:
         sys.exit(f"error: {args.changes} lists no change")
 
+    # only removed cells are changes to the kept items; added and rewired cells are not
     lines = ["except = ["]
     for group in GROUPS:
-        for action in ACTIONS:
-            names = [name for name in entries.get((group, action), [])
-                     if action == "removed" or name not in removed]
+        for action in ("removed",):
+            names = entries.get((group, action), [])
             if not names:
                 continue
-            lines.append(f"  # {action}: {GROUPS[group]}")
+            lines.append(f"  # {action}: {GROUPS[group][action]}")
             for name in sorted(set(names)):
                 lines.append('  "' + name.replace("\\", "\\\\") + '",')
     lines.append("]")
@@ -59,7 +64,8 @@ def main():
     text = pattern.sub(lambda match: "\n".join(lines), text)
     with open(args.config, "w") as handle:
         handle.write(text)
-    print(f"{args.config}: except lists {sum(len(v) for v in entries.values())} changes")
+    names = [line for line in lines if line.startswith('  "')]
+    print(f"{args.config}: except lists {len(names)} removed cells")
 
 
 if __name__ == "__main__":

@@ -277,11 +277,19 @@ foreach {label net prefix} [list rst_clk_n $clk_reset_net cpm_reset_clk rst_cfg_
   foreach inst $buffers {
     remove_inst $inst $label
   }
-  # the enable's gate and the root stay on the source net
-  set loads [lsearch -all -inline -not -exact $loads [$enable_gate findITerm B]]
+  # Only reset pins hang from the tree. Logic inputs, the NAND gates of clk_cfg_phase and of
+  # the gate's enable, stay on the source net, since their paths are timed in one clk period.
+  set pins {}
   foreach iterm $loads {
     touch [$iterm getNet]
+    if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+      lappend pins $iterm
+    } elseif {[$iterm getNet] ne $net} {
+      reset_connect $iterm $net
+      puts "$label: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] stays on the source net"
+    }
   }
+  set loads $pins
   set built [reset_tree_build $block $net $loads $prefix]
   puts "$label after: [llength $loads] loads, [llength $built] buffers"
   puts [format "  %5s %-28s %12s %10s" level buffers "load, fF" "loads each"]
