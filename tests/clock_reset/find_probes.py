@@ -15,7 +15,9 @@ MODULE = re.compile(r"^\s*module\s+(" + IDENTIFIER + r")(.*?)^\s*endmodule", re.
 
 # netlist instances, by their path with "/" between levels, which is also how a flat
 # netlist spells them
-FIRST_STAGE = re.compile(r"^" + CLOCK_UNIT + r"/(u_\w+)/stage1(?:\$\S*)?$")
+# the flow names a tie cell after the flop it fed (stage1$_DFF_PN0__8679), so only a flop's
+# own name matches
+FIRST_STAGE = re.compile(r"^" + CLOCK_UNIT + r"/(u_\w+)/stage1(?:\$_DFFE?_[A-Z0-9]+_)?$")
 CFG_GATE = re.compile(r"^" + CLOCK_UNIT + r"/u_cfg_gate/u_icg$")
 CLK_DOMAIN_FLOP = re.compile(r"^" + CLOCK_UNIT + r"/phase(?:\$\S*)?$")
 CFG_DOMAIN_FLOP = re.compile(r"^u_axi/bvalid(?:\$\S*)?$")
