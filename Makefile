@@ -31,7 +31,7 @@ endef
 .PHONY: cpm_channel-cts cpm_channel-grt cpm_channel-route cpm_channel-finish cpm_channel-eco
 .PHONY: cpm_top-synth cpm_top-floorplan cpm_top-place
 
-all: cpm_channel-report cpm_top-report handoff
+all: cpm_channel-report cpm_top-report handoff handoff-1.2
 
 # the test command: function and mutants of both levels, the partition's flow to placement
 # with its checks, early sign-off of both levels, and the reset simulation

@@ -309,9 +309,10 @@ that read it.
 Views
 =====
 
-The hand-off views of release 1.1 are written by ``make handoff`` to
-``build/cpm_top/views_antenna`` from the top's antenna ECO database. The present views are
-those of run 012.
+The hand-off views of release 1.2 are written by ``make handoff-1.2`` to
+``build/cpm_top/views_clock_eco`` from the database of the clock unit's ECO, with the same
+files as release 1.1.1's views in ``build/cpm_top/views_antenna``. The present views are
+those of run 014, whose sign-off is open on two of the ECO's own goals.
 
 .. list-table::
    :header-rows: 1
@@ -323,7 +324,14 @@ those of run 012.
      - the GDS of the antenna ECO, with the partitions of their own antenna ECO and the SRAMs
        merged in
    * - cpm_top.lef
-     - ``write_abstract_lef`` on the final database, pins and obstructions
+     - ``write_abstract_lef`` on the final database, pins and obstructions. In release 1.2
+       every pin also carries its antenna figures, which the abstract leaves out:
+       ``ANTENNAGATEAREA`` on an input, the gate area of the cell and macro pins on its net,
+       and ``ANTENNADIFFAREA`` on an output, the diffusion area of its drivers (and on an
+       input with an antenna diode, the diode's). They are read from the cells' LEF models
+       in the final database by ``scripts/lef_antenna.tcl`` after the views are written.
+       The four address bits ``cfg_araddr[1:0]`` and ``cfg_awaddr[1:0]`` drive nothing and
+       get no gate area.
    * - cpm_top_slow.lib, cpm_top_typ.lib, cpm_top_fast.lib
      - ``write_timing_model``, each corner in a session of its own, with the routed tree
        and the flow's SPEF

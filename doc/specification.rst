@@ -437,14 +437,16 @@ synchronizer.
 Reset feed
 ----------
 
-``rst_clk_n`` reaches 1,808 reset pins (1,806 flops, ``cfg_release`` and the NAND gate of
-``clk_cfg_phase``) and ``rst_cfg_n`` 1,160, spread over the logic column, about 530 um by
+``rst_clk_n`` reaches 1,807 reset pins (1,806 flops and ``cfg_release``) and ``rst_cfg_n``
+1,160, spread over the logic column, about 530 um by
 2.8 mm. Each is fed by a buffer tree planned from where its loads lie. Reset release is
 timed to one clk period at every load, so the tree needs no balance. It must keep every
 driver's output slew within 0.3 ns at the slow corner and every net within the kit's
 fanout limit of eight.
 
-The loads are grouped by halving the longer side of their box at the median until a group
+Only reset pins hang from a tree. The NAND gates of ``clk_cfg_phase`` and of the clock
+gate's enable stay on ``rst_clk_n``'s source net, since their paths are timed in one clk
+period. The loads are grouped by halving the longer side of their box at the median until a group
 holds at most eight loads and the largest buffer drives its estimated load from the group's
 centre. Each group gets the smallest buffer that drives that load with 0.22 ns of output
 slew, placed at the centre. The buffers are then grouped in the same way, level by level,
@@ -462,8 +464,8 @@ buf_8       262 fF
 buf_16      525 fF
 ==========  =====================================
 
-With 1,808 loads and eight loads a net, ``rst_clk_n`` needs at least four levels of
-buffers (8^3 = 512 < 1,808), and the column's length adds one where the top net would
+With 1,807 loads and eight loads a net, ``rst_clk_n`` needs at least four levels of
+buffers (8^3 = 512 < 1,807), and the column's length adds one where the top net would
 exceed 525 fF. ``sg13g2_buf_1`` is never used. The trees of release 1.2 are built by the
 clock unit's ECO on the routed database, and its run record gives their figures.
 

@@ -11,7 +11,7 @@ run 005 on, rows marked sign-off are sign-off's extraction at every corner; the 
 count of run 007 is of its GDS from before the ECO. Rows "ECO in" of run 011 are the
 round's own timing on sign-off's extraction of the routing it starts from, with the flow's
 constraints, which leave the scan enable free: they are not sign-off's figures. Rows
-"antenna ECO" are sign-off's figures of release 1.1. The top's cells count every placed
+"antenna ECO" are sign-off's figures of release 1.1, and "clock ECO" those of release 1.2. The top's cells count every placed
 instance but fill, its partitions and SRAMs included.
 
 ===  ===========  =============  ===========  =========  =========  ========  ===  ========  ==================
@@ -59,6 +59,7 @@ Run  Level        Stage          Worst slack  TNS        Hold       Overflow  DR
 012  cpm_top      antenna ECO    +0.072 ns    0          +0.029 ns  0         0    24,115    395,855 um2
 013  cpm_channel  antenna ECO    +0.061 ns    0          +0.040 ns  0         0    31,247    412,079 um2
 013  cpm_top      antenna ECO    +0.074 ns    0          +0.029 ns  0         0    24,115    395,855 um2
+014  cpm_top      clock ECO      +0.163 ns    0          +0.027 ns  0         0    24,067    397,448 um2
 ===  ===========  =============  ===========  =========  =========  ========  ===  ========  ==================
 
 Records:
@@ -85,6 +86,9 @@ Records:
 * 013: release 1.0 and its antenna ECO rebuilt and signed off by one ``make signoff`` from
   an empty build folder, with the ECO's diodes made in the order of their pins' names;
   release 1.1.1 (runs/013-one-command-signoff.rst)
+* 014: the clock unit's functional ECO on release 1.1.1's top, release 1.2; sign-off open
+  on two of the ECO's goals, setup by 17.5 ps and the count of rerouted nets
+  (runs/014-clock-unit-eco.rst)
 
 Stage times
 ===========

@@ -63,3 +63,19 @@ cpm_top_antenna,setup_slack_ns,0.074425
 cpm_top_antenna,synth_cells,18535
 cpm_top_antenna,timed_endpoints,30440
 cpm_top_antenna,wire_length_um,1.87603e+06
+cpm_top_clock_eco,bench_channel_msps,560.07
+cpm_top_clock_eco,bench_peak_end_ns,184449
+cpm_top_clock_eco,bench_peak_start_ns,41581
+cpm_top_clock_eco,cell_area_um2,397448
+cpm_top_clock_eco,core_area_um2,6.339e+06
+cpm_top_clock_eco,die_area_um2,6.37587e+06
+cpm_top_clock_eco,excepted_endpoints,7506
+cpm_top_clock_eco,exceptions,10
+cpm_top_clock_eco,hold_slack_ns,0.02662
+cpm_top_clock_eco,max_delays_ns,47.142
+cpm_top_clock_eco,period_ns,7.142
+cpm_top_clock_eco,power_mw,332.696
+cpm_top_clock_eco,setup_slack_ns,0.163475
+cpm_top_clock_eco,synth_cells,18534
+cpm_top_clock_eco,timed_endpoints,30431
+cpm_top_clock_eco,wire_length_um,1.89286e+06

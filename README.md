@@ -9,9 +9,27 @@ placed four times on the switched rail VDD_MOD, and the top level `cpm_top` hold
 AXI4-Lite control port, the playback memories and sequencers, the power-state controller,
 the isolation clamps and the output registers on VDD_AON.
 
-![cpm_top of release 1.1.1 (run 013): the four partitions in green on the west, the playback SRAMs in olive and the top's cells in cyan in the logic column](runs/img/013_cpm_top_blocks.png)
+![cpm_top of release 1.2 (run 014): the four partitions in green on the west, the playback SRAMs in olive and the top's cells in cyan in the logic column](runs/img/014_cpm_top_blocks.png)
 
-**Release 1.1.1, signed off.** Release 1.1.1 is release 1.0 with antenna diodes added at
+**Release 1.2, built and not yet signed off.** Release 1.2 is a functional ECO of the top's
+clock unit on release 1.1.1's routed top (run 014, runs/014-clock-unit-eco.rst). Release
+1.1.1 sampled `rst_n` in two synchronizers, one on each clock, and where their first stages
+caught a release on different edges the clk_cfg domain left reset with a first cycle of one
+clk period, leaving an access about 0.7 ns of its 7.9 ns input budget. Release 1.2 samples
+`rst_n` on clk alone and releases the clk_cfg domain one clk cycle later from a clk
+register, so that every clk_cfg cycle out of reset is two clk periods (specification,
+section Reset). The RTL and testbench changes are patches in eco/, which make applies to
+copies of rtl/ and tb/. The same ECO gives the clk_cfg gate's enable a net and a driver of
+its own, which moves the block's worst path from +0.074 ns to +2.736 ns, and replaces the
+repair chains of `rst_clk_n` and `rst_cfg_n` (481 buffers, 474 of them `sg13g2_buf_1`, slews
+up to 1.03 ns) with planned trees of 430 buffers, none smaller than `sg13g2_buf_2`, with
+slews of 0.22 ns at most. Sign-off of its configuration (signoff/cpm_top_clock_eco.toml)
+passed 30 checks and missed two of the ECO's own goals, which signoff/pending lists: setup
++0.163 ns against +0.181 ns, release 1.1.1's worst slack off the gate's enable, and 1,126
+nets rerouted against a bound of 510. Release 1.2 has not yet had the single `make
+signoff` from a fresh clone that would sign it off.
+
+**Release 1.1.1, signed off.** Release 1.1.1 stands as it was signed off, and `make signoff-1.1` signs off its configurations. It is release 1.0 with antenna diodes added at
 both levels by an ECO on release 1.0's routed databases. The kit's antenna deck with its
 diode credit taken out had marked seven gates of release 1.0 over the cumulative ratio of
 200: six SRAM inputs, whose own pin metal in the SRAM's LEF the router and sign-off's
@@ -43,29 +61,32 @@ signs off its configurations.
 
 Figures name the run that made them (runs/runs.rst). Run 012 is the antenna ECO of release 1.1
 (runs/012-antenna-eco.rst); run 013 is the one-command build and sign-off of release 1.1.1
-(runs/013-one-command-signoff.rst). Timing is sign-off's, from its own
-extraction at each corner, unless marked.
+(runs/013-one-command-signoff.rst); run 014 is the clock unit's ECO of release 1.2
+(runs/014-clock-unit-eco.rst), whose sign-off is open on two goals. Timing is sign-off's,
+from its own extraction at each corner, unless marked.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clock period, slow corner | 7.142 ns | met: cpm_channel +0.061 ns, cpm_top +0.074 ns; flat over both levels +0.074 ns | run 013 |
-| hold, every corner | 0 ns at least | met: cpm_channel +0.040 ns, cpm_top +0.029 ns; flat +0.029 ns | run 013 |
+| clock period, slow corner | 7.142 ns | met: cpm_channel +0.061 ns (run 013), cpm_top +0.163 ns; flat over both levels +0.085 ns | run 014 |
+| hold, every corner | 0 ns at least | met: cpm_channel +0.040 ns (run 013), cpm_top +0.027 ns; flat +0.027 ns | run 014 |
 | channel rate | 560 MS/s at least | 560.07 MS/s | testbench run `workload` |
 | playback read to first sample | 20 cycles at most, fixed | 16, measured at the sequencer's SRAM port; trigger to first sample 21 | `make test-latency` |
-| insertion delay from clk, flat | 5.1 ns at most | 3.678 ns slow, 2.390 ns typical, 1.670 ns fast | run 013, `make clock-insertion` |
-| clock skew, flat over both levels | 0.6 ns at most | 0.500 ns slow, 0.360 ns typical, 0.291 ns fast | run 013, `make clock-insertion` |
-| static IR drop | 2% at 1.25 times the peak workload, 0.8% a level | cpm_channel 0.086%; cpm_top VDD_AON 0.22%, VDD_MOD 0.70%, VSS 0.44% (0.8% a level); the sum of both levels at 1.25 times is 0.98% (VDD_MOD) at most | run 013 |
-| slew, capacitance, fanout | the kit's limits | met at both levels | run 013 |
-| DRC, LVS, antennas | none | none at both levels in sign-off; the top's DRC with the partitions and SRAMs as black boxes | run 013 |
-| antennas, strict reading | cumulative ratio 200 | no gate over 200 in the partition alone or in the top with the partitions merged | run 013, `make strict-antenna` |
+| insertion delay from clk, flat | 5.1 ns at most | 3.678 ns slow, 2.390 ns typical, 1.670 ns fast | run 014, `make clock-insertion` |
+| clock skew, flat over both levels | 0.6 ns at most | 0.500 ns slow, 0.359 ns typical, 0.289 ns fast | run 014, `make clock-insertion` |
+| static IR drop | 2% at 1.25 times the peak workload, 0.8% a level | cpm_channel 0.086% (run 013); cpm_top VDD_AON 0.22%, VDD_MOD 0.70%, VSS 0.44% (0.8% a level); the sum of both levels at 1.25 times is 0.98% (VDD_MOD) at most | run 014 |
+| slew, capacitance, fanout | the kit's limits | met at both levels | runs 013 and 014 |
+| reset drivers' output slew, slow corner | 0.3 ns at most (release 1.2) | 0.211 ns on `rst_clk_n`, 0.222 ns on `rst_cfg_n` | run 014, `scripts/reset_slew.sh` |
+| first clk_cfg cycle out of reset | two clk periods (release 1.2) | two at every release offset and either resolution of the first stage | run 014, `make test-clock-reset` |
+| DRC, LVS, antennas | none | none at both levels in sign-off; the top's DRC with the partitions and SRAMs as black boxes | runs 013 and 014 |
+| antennas, strict reading | cumulative ratio 200 | no gate over 200 in the partition alone (run 013) or in the top with the partitions merged (run 014) | `make strict-antenna` |
 | outline | 1,110,000 um2 a partition, 6,450,000 um2 the block | 1,104,360 um2; 6,375,870 um2 (2,250 x 2,834 um, aspect ratio 1.26) | run 013 |
-| placed cells | about 78,000 (17,000 a partition, 10,000 top) | 149,103 (31,247 a partition, 24,115 top), SRAMs included | run 013 |
+| placed cells | about 78,000 (17,000 a partition, 10,000 top) | 149,055 (31,247 a partition, 24,067 top), SRAMs included | run 014 |
 | SRAMs | 20 | 20 | run 013 |
 | partition utilization at floorplan | 53% | 52.2% | run 002 |
 | channels between partitions | 40 um at most | 39.9 um | run 013, floorplan check |
-| power at the peak workload | -- | 332.7 mW (VDD_MOD 292.0 mW, VDD_AON 40.2 mW), typical corner, an estimate without glitch power | run 013 |
+| power at the peak workload | -- | 332.7 mW (VDD_MOD 292.0 mW, VDD_AON 40.2 mW), typical corner, an estimate without glitch power | run 014 |
 | coverage, lines and branches | 90% | cpm_top 99.5% and 99.4%, cpm_channel 99.5% and 99.5% | CI |
-| mutants caught | 26 of 30, 14 of 20 in control | cpm_top 26 and 18, cpm_channel 28 and 19 | CI |
+| mutants caught | 26 of 30, 14 of 20 in control | cpm_top 26 and 19 (release 1.2's RTL and testbench), cpm_channel 28 and 19 | CI |
 
 Own scripts on run 013's final databases, all passed: the strict antenna reading of the
 partition alone and of the top with the partitions merged, the floorplan check of both
@@ -80,27 +101,27 @@ simulation fail in CI.
 
 ## Open items
 
-Nothing that sign-off or the project's scripts judge is open; signoff/pending is empty.
+Release 1.2's sign-off is open on two of its ECO's own goals (signoff/pending, run 014):
+
+* Setup: +0.163 ns against the goal of +0.181 ns. The worst path, `u_power/power_on` to
+  `u_slice1/u_out/dac_q[39]`, is release 1.1.1's own and unchanged in logic. It lost 17.5 ps
+  to the router's rewiring of neighbouring nets and of its capture clock's branch.
+* Nets rerouted: 1,126 against the bound of 510. The bound counted the 444 nets whose pins
+  the ECO changes, and the router rewired 682 neighbours as it routed them.
+
+One `make signoff` from a fresh clone with an empty build folder has not yet run for
+release 1.2, and `signoff run --release` has not run on its configuration.
 
 Known weaknesses, not failures:
 
-* The clock gate that makes `clk_cfg` (`u_clock/u_cfg_gate/u_icg`) sits on the trunk and
-  captures its enable at 0.515 ns of insertion, while the enable launches from
-  `u_clock/u_clk_reset/stage2`, about 790 um away under a tap, at 3.503 ns. About 2.99 ns
-  of the 7.142 ns period goes to that skew (2.93 ns after reconvergence pessimism), and
-  2.91 ns of the 3.57 ns data path is the repair buffering of `clk_cfg_phase`'s fanout,
-  which the enable shares. This is the block's worst setup path, +0.081 ns in func and
-  standby at the slow corner in release 1.0's sign-off run (run 011). The specification's
-  clocking section says how a respin would launch the enable from the trunk's end of the
-  tree. The frozen layout is not changed for it in this release.
-* The synchronized reset `rst_clk_n` reaches its 1,806 flops through 294 buffers, 292 of
-  them `sg13g2_buf_1`, which the electrical repair of placement inserts. The longest chain
-  is one `sg13g2_buf_2` and ten `sg13g2_buf_1`, ending at 24 flops in `u_slice0`, with
-  output slews of 0.17 to 0.64 ns at the slow corner (0.89 ns elsewhere in the tree). The
-  worst recovery slack is +1.052 ns (func and standby, slow corner, at
-  `u_slice0/u_seq/done`), in release 1.0's sign-off run (run 011). The partitions' own
-  reset `srst` is synchronous and is not on this net. The frozen layout is not changed for
-  it in this release.
+* The worst path of release 1.2 runs through release 1.0's repair chain of
+  `u_power/power_on`'s fanout to the output registers of `u_slice1`.
+* The reset trees' wire estimate of 0.2 fF/um was not calibrated against the extraction.
+  Their worst slews came out at 0.21 and 0.22 ns against the planned 0.22 ns.
+* The top's port constraints, which are release 1.0's and unchanged, still say in a
+  comment that `rst_n` is released through a synchronizer in each clock.
+* Four address inputs of the control port (`cfg_araddr[1:0]`, `cfg_awaddr[1:0]`) drive
+  nothing, so the top's LEF gives them no gate area.
 * The top's DRC treats the partitions and the SRAMs as black boxes (each partition passes
   DRC on its own), and the deck's density rules are not run, since the block carries no
   metal fill; density is checked at chip level after fill.
@@ -161,7 +182,17 @@ for each mode) to `build/cpm_top/views_antenna`, the partition's to
 top's flow reads the partition's. A stage runs again only when the content of what it reads
 changes.
 
-`make signoff` then runs `signoff run` with release 1.1's configurations
+`make handoff-1.2` then applies the patches in eco/ to copies of rtl/ and tb/ in
+`build/clock_eco`, synthesizes the copy as the ECO's reference netlist, runs the clock
+unit's ECO on release 1.1.1's routed top (flow variant `clock_eco`) and writes release
+1.2's views to `build/cpm_top/views_clock_eco`, whose LEF gains each pin's antenna figures
+from the layout (`scripts/lef_antenna.tcl`). `make signoff` signs off release 1.2: the
+partition's configuration of release 1.1.1, the top's signoff/cpm_top_clock_eco.toml,
+the strict antenna readings, and the own scripts below on the ECO's database and netlist,
+with the clock and reset simulation (`make test-clock-reset`) and the reset slew script
+(`scripts/reset_slew.sh`) added, each with release 1.1.1 as its failing case.
+
+`make signoff-1.1` runs `signoff run` with release 1.1.1's configurations
 (signoff/cpm_channel_antenna.toml and signoff/cpm_top_antenna.toml), the strict antenna
 reading of the partition alone and of the top with the partitions merged, with its failing
 case on release 1.0's partition (`make strict-antenna`), and the project's own scripts on
@@ -184,10 +215,12 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, `signoff
-run --early` on both levels, the flow of cpm_channel through global placement with its
-constraint and supply checks, the floorplan check on the placed partition, and the
-four-state reset simulation of the top with its failing case. It takes about 20 minutes.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels (the top on
+release 1.2's patched RTL and testbench), `signoff run --early` on both levels, the flow of
+cpm_channel through global placement with its constraint and supply checks, the floorplan
+check on the placed partition, the four-state reset simulation of the top with its failing
+case, and the clock and reset simulation of release 1.2's RTL with release 1.1.1's RTL as
+its failing case. It takes about 20 minutes.
 
 ## Tools
 
