@@ -158,7 +158,8 @@ Known weaknesses, not failures:
 The RTL is frozen at commit f95822c, the last change to rtl/, which ended the top's scan
 chains at gates enabled by scan_mode. After it, an RTL change needs a reason from a
 report, a review or a failing test. Runs 005 to 013 called for none: their misses are in
-the layout and its flow.
+the layout and its flow. Release 1.2's change, the reset release of the clk_cfg domain
+(design review RC1), is a patch in eco/, so rtl/ stays release 1.0's and 1.1.1's.
 
 ## Documents
 
