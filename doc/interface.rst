@@ -4,7 +4,7 @@ Brading-CPM interface
 
 This document gives what is seen at the ports and registers of ``cpm_top`` and at the
 pins of ``cpm_channel``, fully enough to verify the block from. The function behind the
-samples is defined in the block specification (doc/specification.rst). ``LANES`` is 4.
+samples is defined in the block specification. ``LANES`` is 4.
 
 Ports of cpm_top
 ================
@@ -86,7 +86,8 @@ tbl_addr        in    8            table phase t
 tbl_hi          in    1            0 writes taps 0 and 1, 1 writes taps 2 and 3
 tbl_data        in    32           lower tap in bits 15:0, upper tap in bits 31:16
 bist_start      in    1            one-cycle pulse that starts March C-
-bist_done       out   1            high from the end of a BIST run to the next start
+bist_done       out   1            high from the end of a BIST run until the third cycle
+                                   after the next ``bist_start``
 bist_fail       out   1            high with bist_done if any lane SRAM failed
 smp_i           out   LANES x 14   I of lane k in bits ``k*14 +: 14``
 smp_q           out   LANES x 14   Q of lane k in bits ``k*14 +: 14``
@@ -109,15 +110,19 @@ group g in cycle r+18+g. ``smp_valid`` in cycle t equals ``sym_run`` in cycle t-
 nothing, reads no lane SRAM and drives every ``smp_*`` pin low until the next start.
 
 A table write sets ``G[tbl_addr][0..1]`` or ``G[tbl_addr][2..3]`` in every lane's SRAM with
-one write, whose bit mask selects the 32-bit half. The top issues table writes and
-``bist_start`` only while the channel is not busy, that is from 20 cycles after
-``sym_run`` falls to the next start, so the single-port lane SRAMs never see a read and a
-write together.
+one write, whose bit mask selects the 32-bit half. ``sym_run`` stays low for at least 20
+cycles, and ``tbl_we`` and ``bist_start`` are low from the cycle in which ``sym_run`` rises
+until 20 cycles after it falls, so the single-port lane SRAMs never see a read and a write
+together. The top issues table writes and ``bist_start`` only while the channel is not busy.
 
 ``srst`` clears every flop of the partition but the lane SRAM data registers, so that
 ``sym_req``, ``smp_*`` and ``bist_done`` are low from the first clock edge at which it is
 high. The data registers take DOUT with no gate between, and their contents are weighted
-by idle symbols until the next start. SRAM contents are not cleared.
+by idle symbols until the next start. SRAM contents are not cleared. ``srst`` is high for
+at least two cycles. The partition's own reset is a register of ``srst``, so the partition
+leaves reset one cycle after ``srst`` falls and ignores ``sym_run``, ``tbl_we`` and
+``bist_start`` in that cycle. The top holds ``srst`` for 32 cycles and opens the clamps two
+cycles after it falls.
 
 Register map
 ============
@@ -145,18 +150,25 @@ Offset   Name         Access  Reset   Fields
 0x0018   BIST_CTRL    W       --      bit 0 START; reads 0
 0x001C   BIST_STATUS  RO      0       bit 0 running, bit 1 done, bits 11:8 lane SRAMs of
                                       channel 3 to 0 failed, bits 15:12 playback SRAM
-                                      of channel 3 to 0 failed
+                                      of channel 3 to 0 failed (note 2)
 =======  ===========  ======  ======  ==================================================
 
 Note 1: ID reads 0x4350_4D04 with four lanes.
 
-``cfg_irq`` is high while any bit is set in both IRQ_STATUS and IRQ_ENABLE.
+Note 2: START clears the failure bits. A lane bit is set when its partition's run ends,
+and at once for a partition that leaves ON during the run. The playback bits are set when
+the playback SRAMs' run ends.
+
+``cfg_irq`` is high while any bit is set in both IRQ_STATUS and IRQ_ENABLE. Only a write
+of 1 and rst_n clear an IRQ_STATUS bit, so ARM clears STATUS.done but not IRQ_STATUS.DONE.
+When a write of 1 meets the event that sets the same bit at one clk_cfg edge, the bit stays
+set.
 
 PWR_CTRL.ON acts when it is written, not as a level. Writing 1 in OFF starts the On
 sequence, and writing 0 in any other state starts the Off sequence. A time-out or a loss
-of power-good ends in OFF without a retry, and ON still reads 1 until it is written. A
-write of ON = 0 together with CHAN_RESET = 1 acts as Off. PWR_STATUS reads OFF from the
-Off request on.
+of power-good ends in OFF without a retry, and ON still reads 1 until it is written. In
+ON, a write of ON = 0 together with CHAN_RESET = 1 acts as Off. Outside ON, a write with
+CHAN_RESET = 1 answers SLVERR, whatever ON holds. PWR_STATUS reads OFF from the Off request on.
 
 Channel registers
 -----------------
@@ -165,7 +177,8 @@ Channel registers
 Offset         Name         Access  Reset   Fields
 =============  ===========  ======  ======  =================================================
 0x000          CTRL         W       --      bit 0 ARM, bit 1 STOP; reads 0
-0x004          STATUS       RO      0       bit 0 armed, bit 1 running, bit 2 busy, bit 3
+0x004          STATUS       RO      0       bit 0 armed (trigger mode, until the burst
+                                            starts), bit 1 running, bit 2 busy, bit 3
                                             done (set when busy ends after a burst that
                                             ended on its own, cleared by ARM)
 0x008          MODE         RW      0       bit 0 TRIGGER (0 starts at ARM, 1 at trig_in)
@@ -196,7 +209,8 @@ Responses and errors
 --------------------
 
 Every access answers OKAY (0b00) unless one of these rows applies. An access that ends in
-an error has no effect.
+an error has no effect. The response is decided at the first clk_cfg edge after the
+handshake, against the state at that edge, and a later change of state does not change it.
 
 .. list-table::
    :header-rows: 1
@@ -238,9 +252,9 @@ as an ARM after a pulse-table write, therefore always sees the earlier one.
 A host access to the playback memory that meets a sequencer read in the same cycle waits
 for the next cycle without a sequencer read that also ends on a clk_cfg edge. The
 sequencer reads in at most two consecutive cycles, so the wait is at most three cycles.
-While BIST runs, host accesses to the playback memory wait until it ends. Host reads of a busy channel's playback memory
-are allowed, and host writes are refused (see errors), so the words that the sequencer
-holds always equal the memory.
+While BIST runs, host reads of the playback memory wait until it ends, and host writes
+answer SLVERR. Host reads of a busy channel's playback memory are allowed, and host writes
+are refused (see errors), so the words that the sequencer holds always equal the memory.
 
 Settings are written only while a channel is not busy. They take effect at the next start
 and stay constant for the whole burst.
@@ -254,9 +268,11 @@ CTRL.STOP ends the burst of a channel that runs, disarms an armed channel (whose
 ends at once), and has no effect on an idle one. ``sym_run`` falls at the first clk edge
 after the STOP reaches the sequencer. Groups requested before then stay valid, with idle
 symbols where their symbols were asked for after the STOP, so ``dac_valid`` falls within
-24 cycles of the STOP's write response. A burst ended by STOP does not set DONE. ARM in
+24 cycles of the STOP's write response, counted from the cycle in which ``cfg_bvalid``
+rises. A burst ended by STOP does not set DONE. ARM in
 immediate mode starts the burst once the start word is held, and its first sample is on
-``dac_*`` within 48 cycles of the ARM's write response. ARM and STOP in one write act as STOP,
+``dac_*`` within 48 cycles of the ARM's write response, counted from the cycle in which
+``cfg_bvalid`` rises. ARM and STOP in one write act as STOP,
 and answer OKAY in any power state.
 
 If the power state leaves ON while BIST runs, the partitions' lane SRAMs are reported as
@@ -309,7 +325,7 @@ rail_mod_pgood
 --------------
 
 Each wait of the power sequence counts its time-out from the cycle in which its state is
-entered.
+entered, with the PWR_TIMEOUT of that cycle.
 
 ``rail_mod_pgood`` is read only through its synchronizer. A power-good that never comes
 ends the RAMP state with PGOOD_TIMEOUT after the time-out, with ``rail_mod_en`` low again.

@@ -15,7 +15,7 @@ hardened once and placed four times (``u_chan0`` to ``u_chan3``) on the switched
 VDD_MOD. The top level ``cpm_top`` holds the control port, the playback memories and
 sequencers, the pulse-table load path, the power-state controller, the isolation clamps
 and the output port registers, all on the always-on rail VDD_AON. Ports and registers are
-specified in the interface specification (doc/interface.rst).
+specified in the interface specification.
 
 Number formats
 ==============
@@ -336,7 +336,8 @@ channels. Each wait has the time-out of ``PWR_TIMEOUT``. A time-out sets
 
 The Off sequence runs when the host writes ``PWR_CTRL.ON = 0`` in any other state. It
 stops and disarms every channel, closes the clamps, stops the partition clocks, gates the
-partition inputs low and lowers ``rail_mod_en``, in that order and within four cycles.
+partition inputs low and lowers ``rail_mod_en``, in that order and within four cycles of
+the write response (the cycle in which ``cfg_bvalid`` rises).
 
 Gating the partition inputs on the always-on side matters because an input driven high
 into an unpowered partition forward-biases the input protection of its cells (the antenna
@@ -545,7 +546,7 @@ minimum and maximum clock tree paths of its routed view (1.18 and 1.49 ns at the
 corner), so the flat skew is that of the widest group. Clock wires are estimated on
 Metal4 for this step, where the trunk's long segments mostly route. After global routing
 the groups are balanced again on the global route's parasitics, with buffers only, to
-within 40 ps.
+within 60 ps.
 
 The flow times the clk_cfg registers as clk registers. In the flow's sessions, which hold
 both corners, a generated clock takes the slow corner's latency up to its gate at the fast
