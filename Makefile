@@ -12,6 +12,7 @@ TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/cpm_top/config.mk RTL_FILES="$(T
 CHANNEL = build/cpm_channel
 TOP = build/cpm_top
 CLOCK_ECO_DIR = build/clock_eco
+REPAIR_DIR = build/repair
 CHANNEL_RESULTS = $(CHANNEL)/results/ihp-sg13g2/cpm_channel/base
 TOP_RESULTS = $(TOP)/results/ihp-sg13g2/cpm_top/base
 
@@ -31,7 +32,7 @@ endef
 .PHONY: cpm_channel-cts cpm_channel-grt cpm_channel-route cpm_channel-finish cpm_channel-eco
 .PHONY: cpm_top-synth cpm_top-floorplan cpm_top-place
 
-all: cpm_channel-report cpm_top-report handoff handoff-1.2
+all: cpm_channel-report cpm_top-report handoff handoff-1.2 handoff-1.3
 
 # the test command: function and mutants of both levels, the partition's flow to placement
 # with its checks, early sign-off of both levels, and the reset simulation
@@ -39,9 +40,9 @@ ci: ci-function ci-flow ci-early ci-tests
 
 .PHONY: ci-function ci-early ci-tests
 
-# the top's function is judged on release 1.2's RTL and testbench, the patched copies
-ci-function: $(CLOCK_ECO_DIR)/rtl.done
-	signoff run signoff/cpm_top_clock_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function
+# the top's function is judged on release 1.3's RTL and testbench, the patched copies
+ci-function: $(REPAIR_DIR)/rtl.done
+	signoff run signoff/cpm_top_repair.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function
 	signoff run signoff/cpm_channel.toml --only lock,design,bench,coverage,mutants --out build/ci/channel_function
 
 # the top's early check reads its synthesized netlist, which needs none of the partition's views
@@ -53,11 +54,11 @@ ci-early: ci-flow
 	signoff run signoff/cpm_channel.toml --early $(CI_RESULTS)/3_place.odb --out build/ci/channel_early
 	signoff run signoff/cpm_top.toml --early $(CI_TOP_NETLIST) --out build/ci/top_early
 
-ci-tests: $(CLOCK_ECO_DIR)/rtl.done
+ci-tests: $(REPAIR_DIR)/rtl.done
 	bash tests/reset_x/run.sh
 	bash tests/reset_x/self_test.sh
 	bash tests/cases/clock_reset_split_release.sh
-	CLOCK_RESET_WORK=build/clock_reset/rtl bash tests/clock_reset/run.sh --rtl $(CLOCK_ECO_DIR)/rtl
+	CLOCK_RESET_WORK=build/clock_reset/rtl bash tests/clock_reset/run.sh --rtl $(REPAIR_DIR)/rtl
 
 # cpm_channel
 
@@ -539,9 +540,9 @@ test-latency:
 HANDOFF_REPORTS = build/handoff_reports
 HANDOFF_TOP_RUN ?= run 009
 HANDOFF_CHANNEL_RUN ?= run 009
-HANDOFF_SIGNOFF_TOP ?= $(SIGNOFF_TOP_1_2)
-HANDOFF_TOP_CONFIG ?= signoff/cpm_top_clock_eco.toml
-HANDOFF_TOP_ODB ?= $(CLOCK_ECO)/6_final.odb
+HANDOFF_SIGNOFF_TOP ?= $(SIGNOFF_TOP_1_3)
+HANDOFF_TOP_CONFIG ?= signoff/cpm_top_repair.toml
+HANDOFF_TOP_ODB ?= $(REPAIR)/6_final.odb
 
 .PHONY: handoff-reports
 handoff-reports:
@@ -773,7 +774,7 @@ FINAL_INPUTS_1_2 = --top-signoff $(SIGNOFF_TOP_1_2) --channel-signoff $(SIGNOFF_
   --channel-lib $(CHANNEL_ANTENNA_VIEWS)/cpm_channel_slow.lib
 
 .PHONY: signoff signoff-levels-1.2 signoff-top-1.2 strict-antenna-1.2 strict-antenna-top-1.2 signoff-scripts-1.2
-signoff:
+signoff-1.2:
 	status=0; \
 	$(MAKE) -j4 -k signoff-levels-1.2 strict-antenna-1.2 || status=1; \
 	$(MAKE) signoff-scripts-1.2 || status=1; \
@@ -825,10 +826,171 @@ signoff-scripts-1.2: $(CLOCK_ECO_START)/done
 # clock and reset simulation of release 1.2: the patched RTL, a netlist of the top with the
 # partitions as RTL, and release 1.1.1's RTL as the failing case
 CLOCK_RESET_NETLIST ?= $(CLOCK_ECO_SYNTH)
+CLOCK_RESET_RTL ?= $(CLOCK_ECO_DIR)/rtl
 
 .PHONY: test-clock-reset
-test-clock-reset: $(CLOCK_ECO_DIR)/rtl.done
+test-clock-reset: $(CLOCK_ECO_DIR)/rtl.done $(REPAIR_DIR)/rtl.done
 	bash tests/cases/clock_reset_split_release.sh
-	CLOCK_RESET_WORK=build/clock_reset/rtl bash tests/clock_reset/run.sh --rtl $(CLOCK_ECO_DIR)/rtl
+	CLOCK_RESET_WORK=build/clock_reset/rtl bash tests/clock_reset/run.sh --rtl $(CLOCK_RESET_RTL)
 	CLOCK_RESET_WORK=build/clock_reset/netlist bash tests/clock_reset/run.sh --netlist $(CLOCK_RESET_NETLIST) \
-	  --rtl $(CLOCK_ECO_DIR)/rtl
+	  --rtl $(CLOCK_RESET_RTL)
+
+# release 1.3: the top's repairs on release 1.2's routed top, as a functional ECO. The RTL and
+# testbench changes are patches applied after release 1.2's, and the registers that the
+# repaired RTL puts on the playback reset are read from its synthesized netlist
+REPAIR_PATCHES = $(CLOCK_ECO_PATCHES) eco/top_repair.patch eco/tb_top_repair.patch
+REPAIR_RTL = $(shell $(PYTHON) scripts/rtl_files.py designs/cpm_top_repair.json)
+REPAIR = $(TOP)/results/ihp-sg13g2/cpm_top/repair
+REPAIR_SYNTH = $(REPAIR)/1_2_yosys.v
+REPAIR_VIEWS = $(TOP)/views_repair
+REPAIR_ORFS = $(TOP_ORFS) FLOW_VARIANT=repair CHANNEL_VIEWS=$(CURDIR)/$(CHANNEL_ANTENNA_VIEWS)
+REPAIR_SCRIPTS = flow/scripts/repair_eco.tcl flow/scripts/reset_tree.tcl flow/scripts/reset_tree_sizes.tcl \
+  scripts/reset_loads.py $(ANTENNA_SCRIPTS) scripts/block_picture.tcl
+KIT_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+.PHONY: repair-rtl repair-synth cpm_top-repair handoff-1.3
+repair-rtl: $(REPAIR_DIR)/rtl.done
+repair-synth: $(TOP)/repair_synth.done
+cpm_top-repair: $(TOP)/repair.done
+handoff-1.3: $(TOP)/repair_views.done
+
+$(REPAIR_DIR)/rtl.hash: FORCE
+	$(call update_hash,--config flow/cpm_top/config.mk --stage synth rtl/*.v tb/* $(REPAIR_PATCHES))
+
+$(REPAIR_DIR)/rtl.done: $(REPAIR_DIR)/rtl.hash
+	rm -rf $(REPAIR_DIR)/rtl $(REPAIR_DIR)/tb
+	mkdir -p $(REPAIR_DIR)
+	cp -r rtl tb $(REPAIR_DIR)/
+	for patch in $(REPAIR_PATCHES); do patch -s -p1 -d $(REPAIR_DIR) < $$patch || exit 1; done
+	cp $< $@
+
+$(TOP)/repair_synth.hash: $(REPAIR_DIR)/rtl.hash FORCE
+	$(call update_hash,--config flow/cpm_top/config.mk --stage synth --after $< $(TOP_SDC) scripts/reset_loads.py)
+
+$(TOP)/repair_synth.done: $(TOP)/repair_synth.hash $(REPAIR_DIR)/rtl.done
+	$(TOP_ORFS) FLOW_VARIANT=repair RTL_FILES="$(REPAIR_RTL)" do-yosys-canonicalize do-yosys
+	yosys -q -p "read_liberty -lib $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib; \
+	  read_liberty -lib $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib; \
+	  read_verilog $(REPAIR_SYNTH); hierarchy -top cpm_top; setattr -mod -unset keep_hierarchy *; flatten; \
+	  write_json $(REPAIR_DIR)/synth_flat.json"
+	$(PYTHON) scripts/reset_loads.py $(REPAIR_DIR)/synth_flat.json rst_playback_n > $(REPAIR_DIR)/playback_registers.txt
+	cp $< $@
+
+# the ECO starts from release 1.2's database, and gives its rerouted nets diodes by the
+# antenna ECO's own margin
+$(TOP)/repair.hash: $(TOP)/clock_eco.hash $(TOP)/repair_synth.hash FORCE
+	$(call update_hash,--config flow/cpm_top/config.mk --stage eco --after $< $(REPAIR_SCRIPTS) $(TOP)/repair_synth.hash)
+
+$(TOP)/repair.done: $(TOP)/repair.hash $(TOP)/clock_eco.done $(TOP)/repair_synth.done
+	rm -f $(REPAIR)/6_* $(TOP)/logs/ihp-sg13g2/cpm_top/repair/6_*
+	cp $(CLOCK_ECO)/6_final.odb $(CLOCK_ECO)/6_final.sdc $(REPAIR)/
+	$(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/repair_eco.tcl RUN_LOG_NAME_STEM=6_repair_eco \
+	  ANTENNA_ECO_RATIO=$(ANTENNA_ECO_RATIO) PLAYBACK_REGISTERS=$(CURDIR)/$(REPAIR_DIR)/playback_registers.txt
+	cp $(REPAIR)/6_1_fill.sdc $(REPAIR)/6_final.sdc
+	$(REPAIR_ORFS) do-6_report do-gds
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(REPAIR)/6_final.odb \
+	  IMAGE_FILE=$(CURDIR)/$(TOP)/cpm_top_repair.png IMAGE_WIDTH=600 openroad -no_init -exit scripts/layout_image.tcl
+	convert $(TOP)/cpm_top_repair.png -colors 64 $(TOP)/cpm_top_repair.png
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(REPAIR)/6_final.odb IMAGE_FILE=$(CURDIR)/$(TOP)/cpm_top_repair_blocks.png \
+	  IMAGE_WIDTH=480 openroad -no_init -exit scripts/block_picture.tcl
+	convert $(TOP)/cpm_top_repair_blocks.png -colors 16 $(TOP)/cpm_top_repair_blocks.png
+	cp $< $@
+
+# views of release 1.3, as for release 1.2
+$(TOP)/repair_views.hash: $(TOP)/repair.hash FORCE
+	$(call update_hash,--config flow/cpm_top/config.mk --stage views --after $< flow/scripts/write_views.tcl \
+	  flow/scripts/write_mode_sdc.tcl scripts/lef_antenna.tcl $(TOP_SDC))
+
+$(TOP)/repair_views.done: $(TOP)/repair_views.hash $(TOP)/repair.done
+	rm -rf $(REPAIR_VIEWS)
+	mkdir -p $(REPAIR_VIEWS)
+	for corner in slow fast typ; do \
+	  $(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_CORNER=$$corner VIEWS_DIR=$(CURDIR)/$(REPAIR_VIEWS) || exit 1; \
+	done
+	for mode in func standby shift; do \
+	  $(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_mode_sdc.tcl RUN_LOG_NAME_STEM=sdc_$$mode \
+	    VIEW_MODE=$$mode VIEWS_DIR=$(CURDIR)/$(REPAIR_VIEWS) || exit 1; \
+	done
+	ODB=$(REPAIR)/6_final.odb LEF_IN=$(REPAIR_VIEWS)/cpm_top.lef LEF_OUT=$(REPAIR_VIEWS)/cpm_top_antenna.lef \
+	  openroad -no_init -exit scripts/lef_antenna.tcl > $(REPAIR_VIEWS)/lef_antenna.log 2>&1 || \
+	  { cat $(REPAIR_VIEWS)/lef_antenna.log; exit 1; }
+	mv $(REPAIR_VIEWS)/cpm_top_antenna.lef $(REPAIR_VIEWS)/cpm_top.lef
+	cp $(REPAIR)/6_final.gds $(REPAIR_VIEWS)/cpm_top.gds
+	cp $(REPAIR)/6_final.v $(REPAIR_VIEWS)/cpm_top.v
+	cp $(REPAIR)/6_final.spef $(REPAIR_VIEWS)/cpm_top.spef
+	cp $< $@
+
+# sign-off of release 1.3: the partition's antenna configuration of release 1.1.1 and the top's
+# repair configuration, the strict antenna readings, then the project's own scripts on the
+# ECO's database and netlist
+SIGNOFF_TOP_1_3 = build/signoff/cpm_top_repair
+FINAL_INPUTS_1_3 = --top-signoff $(SIGNOFF_TOP_1_3) --channel-signoff $(SIGNOFF_CHANNEL) \
+  --channel-lib $(CHANNEL_ANTENNA_VIEWS)/cpm_channel_slow.lib
+
+.PHONY: signoff signoff-1.2 signoff-levels-1.3 signoff-top-1.3 strict-antenna-1.3 strict-antenna-top-1.3
+.PHONY: signoff-scripts-1.3 test-playback-reset
+signoff:
+	status=0; \
+	$(MAKE) -j4 -k signoff-levels-1.3 strict-antenna-1.3 || status=1; \
+	$(MAKE) signoff-scripts-1.3 || status=1; \
+	exit $$status
+
+signoff-levels-1.3: signoff-channel signoff-top-1.3
+
+signoff-top-1.3: handoff-1.3 signoff-channel
+	status=0; \
+	signoff run signoff/cpm_top_repair.toml -j $(TOP_SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_TOP_1_3) || status=1; \
+	for corner in slow fast typ; do \
+	  cp $(SIGNOFF_TOP_1_3)/parasitics/$${corner}_*.spef $(REPAIR_VIEWS)/cpm_top_$$corner.spef || status=1; \
+	done; \
+	exit $$status
+
+strict-antenna-1.3: strict-antenna-channel strict-antenna-top-1.3 strict-antenna-bad-input
+
+strict-antenna-top-1.3: $(TOP)/repair.done $(CHANNEL)/antenna_views.done
+	bash scripts/strict_antenna.sh --gds $(REPAIR)/6_final.gds --merge $(CHANNEL_ANTENNA_VIEWS)/cpm_channel.gds \
+	  --top cpm_top --threads 3 --out $(STRICT_ANTENNA)/cpm_top_repair
+
+signoff-scripts-1.3: $(CLOCK_ECO_START)/done
+	status=0; \
+	$(FLOORPLAN_CHECK) DESIGN_CONFIG=$(CURDIR)/flow/cpm_channel/config.mk FLOW_VARIANT=antenna RUN_LOG_NAME_STEM=check_floorplan_final \
+	  CHECK_LEVEL=cpm_channel CHECK_ODB=$(CURDIR)/$(CHANNEL_ANTENNA)/6_final.odb || status=1; \
+	$(FLOORPLAN_CHECK) DESIGN_CONFIG=$(CURDIR)/flow/cpm_top/config.mk FLOW_VARIANT=repair RUN_LOG_NAME_STEM=check_floorplan_final \
+	  CHECK_LEVEL=cpm_top CHECK_ODB=$(CURDIR)/$(REPAIR)/6_final.odb || status=1; \
+	$(MAKE) test-scan SCAN_TOP_NETLIST=$(REPAIR)/6_final.v || status=1; \
+	$(MAKE) test-power-cycle POWER_CYCLE_NETLIST=$(REPAIR)/6_final.v || status=1; \
+	$(MAKE) flat-timing FLAT_INPUTS="$(FINAL_INPUTS_1_3)" || status=1; \
+	$(MAKE) clock-insertion FLAT_INPUTS="$(FINAL_INPUTS_1_3)" || status=1; \
+	$(MAKE) test-latency LATENCY_RTL=$(CURDIR)/$(REPAIR_DIR)/rtl || status=1; \
+	$(MAKE) check-upf UPF_NETLIST=$(REPAIR)/6_final.v || status=1; \
+	RESET_X_WORK=build/reset_x/rtl_1.3 bash tests/reset_x/run.sh --rtl $(REPAIR_DIR)/rtl || status=1; \
+	RESET_X_WORK=build/reset_x/netlist_1.3 bash tests/reset_x/run.sh --netlist $(REPAIR)/6_final.v \
+	  --rtl $(REPAIR_DIR)/rtl || status=1; \
+	$(MAKE) test-clock-reset CLOCK_RESET_RTL=$(REPAIR_DIR)/rtl CLOCK_RESET_NETLIST=$(REPAIR)/6_final.v || status=1; \
+	$(MAKE) test-playback-reset || status=1; \
+	RESET_NETS="rst_clk_n rst_cfg_n rst_playback_n" bash scripts/reset_slew.sh --odb $(REPAIR)/6_final.odb --spef $(SIGNOFF_TOP_1_3)/parasitics/slow_1p08V_125C.spef \
+	  --channel-lib $(CHANNEL_ANTENNA_VIEWS)/cpm_channel_slow.lib --out build/reset_slew/repair || status=1; \
+	bash tests/cases/reset_slew_bad_input.sh --odb $(TOP_ANTENNA)/6_final.odb \
+	  --spef $(CLOCK_ECO_START)/parasitics/slow_1p08V_125C.spef \
+	  --channel-lib $(CHANNEL_ANTENNA_VIEWS)/cpm_channel_slow.lib --out build/reset_slew/bad_input || status=1; \
+	exit $$status
+
+# playback reset simulation of release 1.3's routed netlist, with an SDF written at the slow
+# corner from sign-off's extraction, and its failing case on release 1.2's RTL
+PLAYBACK_RESET = build/playback_reset
+PLAYBACK_RESET_NETLIST ?= $(REPAIR)/6_final.v
+PLAYBACK_RESET_SPEF ?= $(SIGNOFF_TOP_1_3)/parasitics/slow_1p08V_125C.spef
+PLAYBACK_RESET_LIBS = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $(CHANNEL_ANTENNA_VIEWS)/cpm_channel_slow.lib
+
+test-playback-reset: $(REPAIR_DIR)/rtl.done $(CLOCK_ECO_DIR)/rtl.done
+	mkdir -p $(PLAYBACK_RESET)
+	SDF_LIBS="$(PLAYBACK_RESET_LIBS)" SDF_NETLIST=$(PLAYBACK_RESET_NETLIST) SDF_SPEF=$(PLAYBACK_RESET_SPEF) \
+	  SDF_SDC=constraints/cpm_top/func.sdc SDF_OUT=$(PLAYBACK_RESET)/cpm_top_slow.sdf \
+	  sta -no_init -exit tests/playback_reset/netlist_sdf.tcl > $(PLAYBACK_RESET)/sdf.log 2>&1 || \
+	  { tail -20 $(PLAYBACK_RESET)/sdf.log; exit 1; }
+	PLAYBACK_RESET_WORK=$(PLAYBACK_RESET)/routed bash tests/playback_reset/run.sh --netlist $(PLAYBACK_RESET_NETLIST) \
+	  --sdf $(PLAYBACK_RESET)/cpm_top_slow.sdf --rtl $(REPAIR_DIR)/rtl
+	bash tests/cases/playback_reset_release_1_2.sh $(CLOCK_ECO_DIR)/rtl

@@ -21,8 +21,20 @@ GROUPS = {
     },
     "rst_clk_n": {"removed": "rst_clk_n's repair buffers", "added": "rst_clk_n's planned tree"},
     "rst_cfg_n": {"removed": "rst_cfg_n's repair buffers", "added": "rst_cfg_n's planned tree"},
-    "scan": {"changed": "scan flops whose scan input moves as cfg_release joins a chain and the synchronizer leaves one"},
+    "scan": {"changed": "scan flops whose scan input moves as new flops join a chain or old ones leave it"},
     "antenna": {"added": "antenna diodes on rerouted nets"},
+    "pgood": {
+        "removed": "the power-good synchronizer's stages under their old names; they stay in place, renamed as registers that reset high",
+        "added": "the same stages under their new names, and the inverters at their input and output",
+    },
+    "command": {"added": "the gate that hides power_command from the power state when a channel reset comes with it"},
+    "playback": {"added": "the playback reset's stages, scan bypass, tie and the phase copy's flop"},
+    "clk_cfg_phase": {"removed": "clk_cfg_phase's repair buffers that drove sequencer pins alone"},
+    "playback_phase": {"added": "playback_phase's planned tree"},
+    "playback_reset": {
+        "removed": "reset tree buffers left without loads when the playback registers moved",
+        "added": "rst_playback_n's planned tree",
+    },
 }
 ACTIONS = ("removed", "added", "changed")
 

@@ -1,5 +1,8 @@
 set limit $::env(RESET_LIMIT)
 set resets {rst_clk_n rst_cfg_n}
+if {[info exists ::env(RESET_NETS)]} {
+  set resets $::env(RESET_NETS)
+}
 set out $::env(RESET_OUT)
 set failures {}
 
