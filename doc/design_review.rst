@@ -142,7 +142,7 @@ Findings
      - serious
      - After Off or rst_n the On sequence waits for power-good to be seen low before it
        raises ``rail_mod_en``, with a time-out.
-     - bench ``power`` (slow supervisor)
+     - bench ``power`` (slow supervisor, after Off) and ``reset_pgood`` (after rst_n)
    * - S5
      - Settings and table writes were refused only while running, so a table write
        accepted while armed could meet the lane SRAM reads, and the pulse tail was exposed
@@ -357,3 +357,54 @@ and recovery and removal of ``rst_cfg_n`` as static timing checks them.
      - low
      - Shortened to one lower-case line.
      - eco/clock_reset.patch
+
+
+Release 1.3: top repairs
+========================
+
+Three faults of release 1.2's top RTL are repaired by release 1.3 (P1 to P3). P3 is a
+timing hazard that a simulation without delays cannot show, so its test is a netlist
+simulation with the cells' and wires' delays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - After rst_n in ON, with a supervisor that holds ``rail_mod_pgood`` high for
+       hundreds of cycles after ``rail_mod_en`` falls, an On written at once passed
+       WAIT_LOW on the stale power-good. The power-good synchronizer resets to 0, and in
+       the two cycles after release that 0 was taken for a low.
+     - serious
+     - The synchronizer resets high, so only a low that has passed both stages counts.
+     - bench ``reset_pgood`` (rst_n for 1 to 6 cycles in both clk phases, power-good held
+       300 and 1,000 cycles, the On 6 to 600 cycles after release; Off-write controls)
+   * - P2
+     - ``PWR_CTRL = 0x3`` written in ON, with power-good falling in the cycle of the
+       handshake or the next, was answered OKAY as a channel reset, and the power state,
+       already in OFF when the command arrived, took its ON bit as an On and raised the
+       rail again.
+     - serious
+     - The power state takes an On only from a write without CHAN_RESET. The other
+       commands that the bank judges and the clk side carries out later (Off, BIST START,
+       ARM, table writes) give the outcome of one order when the state changes between.
+     - bench ``chan_reset_loss`` (power-good falling 6 cycles before to 10 after the
+       handshake)
+   * - P3
+     - When rst_n fell in the cycle before a playback write issued, or in the issue
+       cycle, ``clk_cfg_phase`` rose and the cleared ``host_pending`` fell between clk
+       edges, so the SRAM's enable and write strobe changed inside their setup and hold
+       windows. An ARM's read enable and a sequencer read did the same.
+     - serious
+     - The registers that reach a playback SRAM's inputs through logic alone take
+       ``rst_playback_n``, which rst_n asserts and releases on clk edges, two edges after
+       ``rst_clk_n``, and the sequencers take ``playback_phase``, a copy of ``phase`` that
+       rst_n does not force.
+     - ``make test-playback-reset`` (netlist with sign-off's delays, rst_n at 16 offsets
+       across the cycle before and the issue cycle of a write, a read, an ARM and a
+       sequencer read); release 1.2's RTL fails it; bench ``reset_playback_write``

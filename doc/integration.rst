@@ -260,7 +260,8 @@ partitions for 32 cycles with their clocks running and opens the clamps. The hos
 reload the pulse tables, which are lost with the rail. Each wait ends after ``(PWR_TIMEOUT
 + 1) x 256`` cycles of ``clk``, 7.49 ms at the reset value, with ``PGOOD_TIMEOUT`` set and
 the rail off again. Because the On sequence waits for power-good to be seen low first, a
-power-good that falls slowly after an Off delays the next On, up to the time-out.
+power-good that falls slowly after an Off or after ``rst_n`` delays the next On, up to the
+time-out.
 
 Writing ``PWR_CTRL.ON = 0`` closes the clamps, stops the partition clocks, gates the
 partition inputs low and lowers ``rail_mod_en`` within four cycles. A loss of power-good
@@ -274,7 +275,10 @@ Reset and test
 ``rst_n`` is asynchronous and active low. It resets the whole top and is released through
 one reset synchronizer on ``clk``. The ``clk_cfg`` domain leaves reset one ``clk`` cycle
 later, from a ``clk`` register, so that its first cycle is two ``clk`` periods long
-(block specification, section Reset). It must be held asserted while VDD_AON comes up,
+(block specification, section Reset). The registers that drive the playback SRAMs are
+cleared two ``clk`` edges after assertion, on ``clk`` edges, so that ``rst_n`` never changes
+an SRAM input between edges. A playback write whose response is still to come when
+``rst_n`` falls is written whole or not at all. ``rst_n`` must be held asserted while VDD_AON comes up,
 because the enables of the partition clock gates are undefined until then, and the
 partition clocks stop at the first low phase of ``clk`` after it is asserted. After
 ``rst_n`` rises, the control port accepts an access within four ``clk_cfg`` cycles.
@@ -309,10 +313,13 @@ that read it.
 Views
 =====
 
-The hand-off views of release 1.2 are written by ``make handoff-1.2`` to
-``build/cpm_top/views_clock_eco`` from the database of the clock unit's ECO, with the same
-files as release 1.1.1's views in ``build/cpm_top/views_antenna``. The present views are
-those of run 014, whose sign-off is open on two of the ECO's own goals.
+The hand-off views of release 1.3 are written by ``make handoff-1.3`` to
+``build/cpm_top/views_repair`` from the database of the top's repair ECO, with the same
+files as release 1.2's views in ``build/cpm_top/views_clock_eco``. The latest views written
+are release 1.2's, of run 014; release 1.3's are written once its ECO (run 015) has
+finished. The ECOs of releases 1.2 and 1.3 keep the pins, the outline and every
+placed cell of release 1.1.1, which their sign-off's frozen check confirms, so the pin
+table above holds for them.
 
 .. list-table::
    :header-rows: 1
@@ -324,7 +331,7 @@ those of run 014, whose sign-off is open on two of the ECO's own goals.
      - the GDS of the antenna ECO, with the partitions of their own antenna ECO and the SRAMs
        merged in
    * - cpm_top.lef
-     - ``write_abstract_lef`` on the final database, pins and obstructions. In release 1.2
+     - ``write_abstract_lef`` on the final database, pins and obstructions. From release 1.2 on,
        every pin also carries its antenna figures, which the abstract leaves out:
        ``ANTENNAGATEAREA`` on an input, the gate area of the cell and macro pins on its net,
        and ``ANTENNADIFFAREA`` on an output, the diffusion area of its drivers (and on an

@@ -168,7 +168,9 @@ PWR_CTRL.ON acts when it is written, not as a level. Writing 1 in OFF starts the
 sequence, and writing 0 in any other state starts the Off sequence. A time-out or a loss
 of power-good ends in OFF without a retry, and ON still reads 1 until it is written. In
 ON, a write of ON = 0 together with CHAN_RESET = 1 acts as Off. Outside ON, a write with
-CHAN_RESET = 1 answers SLVERR, whatever ON holds. PWR_STATUS reads OFF from the Off request on.
+CHAN_RESET = 1 answers SLVERR, whatever ON holds. A channel reset that is answered OKAY
+but finds the power state out of ON when it acts does nothing, so a loss of power-good
+that meets it still ends in OFF. PWR_STATUS reads OFF from the Off request on.
 
 Channel registers
 -----------------
@@ -288,8 +290,11 @@ rst_n          Asserted asynchronously, released through one synchronizer on clk
                every register of the top to its reset value, the power state to OFF (rail
                off, clamps closed, partition clocks stopped, inputs gated low), every channel
                to idle and the slave to idle. ``rail_mod_en`` falls as rst_n is asserted. The
-               SRAM contents are kept. The partitions are not reset by it, but are held
-               unpowered until the next On sequence resets them.
+               SRAM contents are kept. An accepted playback write whose response is still
+               to come when rst_n falls is written whole or not at all, and its response
+               is lost. It is written if rst_n falls within the six clk periods before the
+               clk edge at which ``cfg_bvalid`` would rise. The partitions are not reset
+               by it, but are held unpowered until the next On sequence resets them.
 srst           Resets every flop of the partitions, and nothing in the top. It is asserted in
                the On sequence and by CHAN_RESET.
 =============  =================================================================================
@@ -329,7 +334,7 @@ entered, with the PWR_TIMEOUT of that cycle.
 
 ``rail_mod_pgood`` is read only through its synchronizer. A power-good that never comes
 ends the RAMP state with PGOOD_TIMEOUT after the time-out, with ``rail_mod_en`` low again.
-A power-good that stays high after an Off holds the next On in WAIT_LOW, and ends it with
+A power-good that stays high after an Off, or across rst_n, holds the next On in WAIT_LOW, and ends it with
 PGOOD_TIMEOUT if it does not fall in time. A power-good that falls in RESET or ON clears
 ``dac_valid`` and zeroes every ``dac_*`` bit within four cycles of the pin falling, sets
 PGOOD_LOST and ends in OFF.

@@ -369,7 +369,9 @@ clk (shift)   port ``clk``                         40 ns       every flop, all c
 clk_cfg is made by a clock gate rather than a divider flop, so both clocks share one root
 and every clk_cfg edge is a clk edge. Paths between them are synchronous and timed.
 ``clk_cfg_phase`` is the clk register ``phase``, forced high while ``rst_clk_n`` is low, so
-it is high in every cycle that ends with a clk_cfg rising edge.
+it is high in every cycle that ends with a clk_cfg rising edge. The sequencers take
+``playback_phase`` instead, a clk register on the playback reset that toggles with
+``phase`` and is never forced (see Reset).
 
 The gate is clocked on the trunk, about 0.5 ns from ``clk`` at the slow corner. Its
 enable comes from ``phase`` and the clk reset synchronizer, which hang from tap 2's leaves
@@ -405,6 +407,18 @@ While ``rst_clk_n`` is low the gate passes every clk edge and ``clk_cfg_phase`` 
 with the clk_cfg domain held in reset. ``rst_n`` resets the whole top. Each partition has
 its own synchronous reset ``srst`` from the power-state controller.
 
+The registers whose value reaches a playback SRAM's inputs through logic alone take
+``rst_playback_n`` instead: the sequencers' request, run, position, loop count and current
+word tag, their pending host access, the banks' ARM command, host write flag and
+``SEQ_START``, the slave's column address and data, the playback memory BIST and
+``playback_phase``. ``rst_playback_n`` is ``rst_clk_n`` through two clk registers with no
+clear, ``playback_stage1`` and ``playback_stage2``, so it falls and rises just after clk
+edges, two edges after ``rst_clk_n``. An SRAM input therefore changes only after a clk edge,
+and never while the SRAM samples it. A playback access that issues in the two clk cycles
+after rst_n falls completes, and none issues later. With clk stopped, these registers keep
+their state until clk runs. ``scan_mode`` bypasses ``rst_playback_n`` to ``rst_n`` as it
+bypasses the other resets.
+
 Release takes the clk edges below, where e0 is the first clk edge at which the
 synchronizer's first stage captures the high ``rst_n``. That is the first edge at the stage
 after ``rst_n`` reaches its reset pin, or the next one where ``rst_n`` arrives within the
@@ -417,11 +431,11 @@ clk edge   Change after the edge                            clk_cfg edge  clk_cf
 e0         first stage high                                 yes           high
 e1         ``rst_clk_n`` high, clk domain out of reset,     yes           high
            ``clk_cfg_phase`` low
-e2         ``cfg_release``, ``rst_cfg_n`` and ``phase``     no            low
-           high
+e2         ``cfg_release``, ``rst_cfg_n``, ``phase`` and    no            low
+           ``playback_stage1`` high
 e3         first edge of the clk_cfg domain out of reset,   yes           high
-           ``phase`` low
-e4         ``phase`` high                                   no            low
+           ``phase`` low, ``rst_playback_n`` high
+e4         ``phase`` and ``playback_phase`` high            no            low
 e5         ``phase`` low                                    yes           high
 =========  ===============================================  ============  ===============
 
@@ -429,7 +443,8 @@ The clk domain runs from e2 and the clk_cfg domain from e3, two clk periods afte
 clk_cfg edge of reset, so every clk_cfg cycle out of reset is 14.284 ns long. ``rst_n`` and
 the clock reach the synchronizer with different delays, so at the block's pins e3, the
 first clk_cfg edge with the control port out of reset, is the third to fifth clk edge after
-``rst_n`` rises. ``rst_cfg_n`` rises after a clk edge that is no
+``rst_n`` rises. The registers on ``rst_playback_n`` run from e4, and no command reaches them
+before e5. ``rst_cfg_n`` rises after a clk edge that is no
 clk_cfg edge, so its recovery and removal at the clk_cfg registers each have a whole clk
 period. ``cfg_release`` is on a scan chain like every flop, and ``scan_mode`` bypasses it
 to ``rst_n`` as it bypasses the synchronizer. ``rail_mod_pgood`` passes a two-flop
@@ -438,9 +453,8 @@ synchronizer.
 Reset feed
 ----------
 
-``rst_clk_n`` reaches 1,807 reset pins (1,806 flops and ``cfg_release``) and ``rst_cfg_n``
-1,160, spread over the logic column, about 530 um by
-2.8 mm. Each is fed by a buffer tree planned from where its loads lie. Reset release is
+``rst_clk_n`` reaches 1,560 reset pins, ``rst_cfg_n`` 1,058 and ``rst_playback_n`` 350, spread
+over the logic column, about 530 um by 2.8 mm. Each is fed by a buffer tree planned from where its loads lie. Reset release is
 timed to one clk period at every load, so the tree needs no balance. It must keep every
 driver's output slew within 0.3 ns at the slow corner and every net within the kit's
 fanout limit of eight.
@@ -465,17 +479,20 @@ buf_8       262 fF
 buf_16      525 fF
 ==========  =====================================
 
-With 1,807 loads and eight loads a net, ``rst_clk_n`` needs at least four levels of
-buffers (8^3 = 512 < 1,807), and the column's length adds one where the top net would
-exceed 525 fF. ``sg13g2_buf_1`` is never used. The trees of release 1.2 are built by the
-clock unit's ECO on the routed database, and its run record gives their figures.
+With 1,560 loads and eight loads a net, ``rst_clk_n`` needs at least four levels of
+buffers (8^3 = 512 < 1,560), and the column's length adds one where the top net would
+exceed 525 fF. ``sg13g2_buf_1`` is never used. The trees of ``rst_clk_n`` and ``rst_cfg_n``
+are built by release 1.2's clock unit ECO on the routed database. Release 1.3's repair ECO
+takes the playback registers off them, removes the buffers left without loads, and builds
+``rst_playback_n``'s tree, and ``playback_phase``'s to the sequencers, with the same
+planner. The run records give their figures.
 
 A respin's base flow would build the same nets in two steps, neither of which has run. In
-placement, both reset nets and the clock gate's enable net are marked dont_touch before the
-flow's electrical repair, so that no repair buffer lands on them. After clock tree
-synthesis and before global routing, a reset tree step runs the planner above on the placed
-loads of each reset, and the enable is made by query: a NAND gate of ``phase``'s inverse and
-``rst_clk_n`` beside ``phase``, with a buffer sized for the wire to the gate, on a net that
+placement, the three reset nets, ``playback_phase`` and the clock gate's enable net are
+marked dont_touch before the flow's electrical repair, so that no repair buffer lands on
+them. After clock tree synthesis and before global routing, a reset tree step runs the
+planner above on the placed loads of each of the four nets, and the enable is made by
+query: a NAND gate of ``phase``'s inverse and ``rst_clk_n`` beside ``phase``, with a buffer sized for the wire to the gate, on a net that
 drives the gate's enable pin alone and keeps its dont_touch through timing repair.
 
 Test

@@ -89,6 +89,8 @@ Records:
 * 014: the clock unit's functional ECO on release 1.1.1's top, release 1.2; sign-off open
   on two of the ECO's goals, setup by 17.5 ps and the count of rerouted nets
   (runs/014-clock-unit-eco.rst)
+* 015: the top's repairs as a functional ECO on release 1.2's top, release 1.3; the edit
+  ran, routing and sign-off not finished in the record (runs/015-top-repair-eco.rst)
 
 Stage times
 ===========

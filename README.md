@@ -11,23 +11,37 @@ the isolation clamps and the output registers on VDD_AON.
 
 ![cpm_top of release 1.2 (run 014): the four partitions in green on the west, the playback SRAMs in olive and the top's cells in cyan in the logic column](runs/img/014_cpm_top_blocks.png)
 
-**Release 1.2, built and not yet signed off.** Release 1.2 is a functional ECO of the top's
-clock unit on release 1.1.1's routed top (run 014, runs/014-clock-unit-eco.rst). Release
-1.1.1 sampled `rst_n` in two synchronizers, one on each clock, and where their first stages
-caught a release on different edges the clk_cfg domain left reset with a first cycle of one
-clk period, leaving an access about 0.7 ns of its 7.9 ns input budget. Release 1.2 samples
-`rst_n` on clk alone and releases the clk_cfg domain one clk cycle later from a clk
-register, so that every clk_cfg cycle out of reset is two clk periods (specification,
-section Reset). The RTL and testbench changes are patches in eco/, which make applies to
-copies of rtl/ and tb/. The same ECO gives the clk_cfg gate's enable a net and a driver of
-its own, which moves the block's worst path from +0.074 ns to +2.736 ns, and replaces the
-repair chains of `rst_clk_n` and `rst_cfg_n` (481 buffers, 474 of them `sg13g2_buf_1`, slews
-up to 1.03 ns) with planned trees of 430 buffers, none smaller than `sg13g2_buf_2`, with
-slews of 0.22 ns at most. Sign-off of its configuration (signoff/cpm_top_clock_eco.toml)
+**Release 1.3, in layout, not signed off.** Release
+1.3 repairs three faults of release 1.2's top RTL by a functional ECO on release 1.2's
+routed top (run 015, runs/015-top-repair-eco.rst). After `rst_n`, the power-good
+synchronizer read 0 for two cycles, which the next On took for a low, so an On written at
+once passed WAIT_LOW on a power-good still high from before; the synchronizer now resets
+high. A `PWR_CTRL` write of ON and CHAN_RESET that met a loss of power-good was answered as
+a channel reset and then started a new On sequence from OFF; the power state now takes an
+On only from a write without CHAN_RESET. Asserting `rst_n` forced `clk_cfg_phase` high and
+cleared the registers that drive the playback SRAMs at once, so that an SRAM's enable and
+write strobe could change between clk edges; those registers now take `rst_playback_n`,
+which acts on clk edges two edges after `rst_clk_n`, and the sequencers a copy of `phase`
+that `rst_n` does not force (specification, section Reset). The RTL and testbench changes
+are patches in eco/, applied after release 1.2's to copies of rtl/ and tb/. The tests of
+the three faults fail on release 1.2 and pass on release 1.3's RTL: the bench tests
+`reset_pgood`, `chan_reset_loss` and `reset_playback_write`, and the playback reset
+simulation of a netlist with delays (`make test-playback-reset`). Run 015 has built the
+ECO's edit (350 reset pins on a planned tree of 53 buffers, 20 sequencer pins on
+`playback_phase`, 193 nets to reroute); its routing, sign-off and the own scripts on its
+database had not finished when this was written, and runs/015-top-repair-eco.rst says what
+ran.
+
+**Release 1.2, built and not signed off.** Release 1.2 (commit 379972b, run 014) is a
+functional ECO of the top's clock unit on release 1.1.1's routed top. It samples `rst_n` on
+clk alone and releases the clk_cfg domain one clk cycle later from a clk register, so that
+every clk_cfg cycle out of reset is two clk periods, gives the clk_cfg gate's enable a net
+of its own (worst path +0.074 ns to +2.736 ns), and replaces the repair chains of
+`rst_clk_n` and `rst_cfg_n` with planned trees. Its sign-off (signoff/cpm_top_clock_eco.toml)
 passed 30 checks and missed two of the ECO's own goals, which signoff/pending lists: setup
-+0.163 ns against +0.181 ns, release 1.1.1's worst slack off the gate's enable, and 1,126
-nets rerouted against a bound of 510. Release 1.2 has not yet had the single `make
-signoff` from a fresh clone that would sign it off.
++0.163 ns against +0.181 ns, and 1,126 nets rerouted against a bound of 510. Release 1.3 is
+built on its database, so release 1.2's ECO stays in the build, and `make signoff-1.2` signs
+off its configuration.
 
 **Release 1.1.1, signed off.** Release 1.1.1 stands as it was signed off, and `make signoff-1.1` signs off its configurations. It is release 1.0 with antenna diodes added at
 both levels by an ECO on release 1.0's routed databases. The kit's antenna deck with its
@@ -101,7 +115,15 @@ simulation fail in CI.
 
 ## Open items
 
-Release 1.2's sign-off is open on two of its ECO's own goals (signoff/pending, run 014):
+Release 1.3's ECO run, its sign-off at both levels in func, standby and shift, and the own
+scripts on its database and netlist have not finished (run 015).
+
+One `make signoff` from a fresh clone with an empty build folder has not yet run for
+release 1.3, and `signoff run --release` has not run on its configuration. Release 1.3 is
+therefore not signed off, and no commit is named as its release.
+
+Release 1.2's sign-off stays open on two of its ECO's own goals (signoff/pending, run 014),
+each after its first attempt:
 
 * Setup: +0.163 ns against the goal of +0.181 ns. The worst path, `u_power/power_on` to
   `u_slice1/u_out/dac_q[39]`, is release 1.1.1's own and unchanged in logic. It lost 17.5 ps
@@ -109,11 +131,26 @@ Release 1.2's sign-off is open on two of its ECO's own goals (signoff/pending, r
 * Nets rerouted: 1,126 against the bound of 510. The bound counted the 444 nets whose pins
   the ECO changes, and the router rewired 682 neighbours as it routed them.
 
-One `make signoff` from a fresh clone with an empty build folder has not yet run for
-release 1.2, and `signoff run --release` has not run on its configuration.
-
 Known weaknesses, not failures:
 
+* The registers on `rst_playback_n` keep running for two clk edges after `rst_n` falls,
+  while the registers that feed some of them (the power state, the trigger, the partitions'
+  symbol requests, the slave's state) are cleared at once. Such a register can go
+  metastable at the first of those edges, like a synchronizer's first stage. Only reads and
+  a write with its own held address and data can follow, so the SRAM word stays old or
+  new. The sign-off command does not judge reset-domain crossings, and the playback reset
+  simulation models no metastability.
+* `playback_stage1` and `playback_stage2` have no reset, so with clk stopped at power-up the
+  playback registers take their reset only once clk runs with `rst_n` low.
+* The playback reset simulation takes its timing window from the same run's reset-free
+  accesses, plus 0.25 ns each side, so a change that rst_n causes inside that window is not
+  told apart. It checks `A_MEN` and `A_WEN`; changes of `A_REN` are listed, not judged.
+  Icarus reads no timing checks, and a routed netlist that spells its hierarchy with an
+  escaped "." would make it fail.
+* The bench test `reset_pgood` asserts `rst_n` from ON only, not from WAIT_LOW, RAMP or
+  RESET, and `chan_reset_loss` does not check that a channel reset answered first ran.
+  `reset_playback_write` predicts the response edge of an interrupted write from reset-free
+  writes, and runs in zero-delay simulation.
 * The worst path of release 1.2 runs through release 1.0's repair chain of
   `u_power/power_on`'s fanout to the output registers of `u_slice1`.
 * The reset trees' wire estimate of 0.2 fF/um was not calibrated against the extraction.
@@ -144,11 +181,13 @@ Known weaknesses, not failures:
   over 10,000 cells: 590 rules); the `--record` run of the same databases ran all 862 and
   passed.
 * The command's testbench may not look inside the design, so three mutants of the top's
-  input gating (11, 13 and 109) survive its mutant run; the power-cycle simulation catches
-  all three on copies of the RTL (`tests/cases/power_cycle_mutants.sh`). Mutants 3, 15 and
-  104 of the top change nothing at its ports: a clock gate held open on idle lanes, a
-  table address that is read only with a table write, and a playback read that cannot meet
-  a waiting bank.
+  input gating survive its mutant run (12, 14 and 110 on release 1.3's RTL; 11, 13 and 109
+  on release 1.0's); the power-cycle simulation catches all three on copies of release
+  1.0's RTL (`tests/cases/power_cycle_mutants.sh`). Mutants 16 and 94 of release 1.3's run
+  change nothing at the ports: a table address that is read only with a table write, and
+  `finite` loaded from `SEQ_LOOPS` in every cycle, which no write can change while the
+  channel is busy. Mutant 3, a constant bit of the drain count in `u_chan0`, also
+  survives and has not been worked through.
 * When `rst_n` falls in the high phase of `clk`, the partition clocks stay high until
   `clk` falls, 2.6 ns after `rail_mod_en`, because the clock gates latch their enable; the
   power-cycle simulation asserts `rst_n` in the low phase.
@@ -159,7 +198,8 @@ The RTL is frozen at commit f95822c, the last change to rtl/, which ended the to
 chains at gates enabled by scan_mode. After it, an RTL change needs a reason from a
 report, a review or a failing test. Runs 005 to 013 called for none: their misses are in
 the layout and its flow. Release 1.2's change, the reset release of the clk_cfg domain
-(design review RC1), is a patch in eco/, so rtl/ stays release 1.0's and 1.1.1's.
+(design review RC1), and release 1.3's repairs (P1 to P3) are patches in eco/, so rtl/
+stays release 1.0's and 1.1.1's.
 
 ## Documents
 
@@ -183,15 +223,24 @@ for each mode) to `build/cpm_top/views_antenna`, the partition's to
 top's flow reads the partition's. A stage runs again only when the content of what it reads
 changes.
 
-`make handoff-1.2` then applies the patches in eco/ to copies of rtl/ and tb/ in
+`make handoff-1.2` then applies release 1.2's patches in eco/ to copies of rtl/ and tb/ in
 `build/clock_eco`, synthesizes the copy as the ECO's reference netlist, runs the clock
 unit's ECO on release 1.1.1's routed top (flow variant `clock_eco`) and writes release
 1.2's views to `build/cpm_top/views_clock_eco`, whose LEF gains each pin's antenna figures
-from the layout (`scripts/lef_antenna.tcl`). `make signoff` signs off release 1.2: the
-partition's configuration of release 1.1.1, the top's signoff/cpm_top_clock_eco.toml,
-the strict antenna readings, and the own scripts below on the ECO's database and netlist,
-with the clock and reset simulation (`make test-clock-reset`) and the reset slew script
-(`scripts/reset_slew.sh`) added, each with release 1.1.1 as its failing case.
+from the layout (`scripts/lef_antenna.tcl`). `make handoff-1.3` does the same for release
+1.3 in `build/repair`, with release 1.3's patches applied after release 1.2's: it reads the
+registers that the repaired RTL puts on `rst_playback_n` from its synthesized netlist
+(`scripts/reset_loads.py`), runs the repair ECO on release 1.2's routed top (flow variant
+`repair`) and writes the views to `build/cpm_top/views_repair`. Every ECO of the chain is
+still needed by release 1.3's layout, so none is left out of the build.
+
+`make signoff` signs off release 1.3: the partition's configuration of release 1.1.1, the
+top's signoff/cpm_top_repair.toml, the strict antenna readings, and the own scripts below on
+the ECO's database and netlist, with the clock and reset simulation (`make
+test-clock-reset`), the reset slew script over the three reset trees
+(`scripts/reset_slew.sh`) and the playback reset simulation (`make test-playback-reset`)
+added, each with an earlier release as its failing case. `make signoff-1.2` signs off
+release 1.2's configuration in the same way.
 
 `make signoff-1.1` runs `signoff run` with release 1.1.1's configurations
 (signoff/cpm_channel_antenna.toml and signoff/cpm_top_antenna.toml), the strict antenna
@@ -217,10 +266,10 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels (the top on
-release 1.2's patched RTL and testbench), `signoff run --early` on both levels, the flow of
+release 1.3's patched RTL and testbench), `signoff run --early` on both levels, the flow of
 cpm_channel through global placement with its constraint and supply checks, the floorplan
 check on the placed partition, the four-state reset simulation of the top with its failing
-case, and the clock and reset simulation of release 1.2's RTL with release 1.1.1's RTL as
+case, and the clock and reset simulation of release 1.3's RTL with release 1.1.1's RTL as
 its failing case. It takes about 20 minutes.
 
 ## Tools
@@ -232,6 +281,6 @@ its failing case. It takes about 20 minutes.
 | OpenSTA (sta) | flat timing and clock insertion over both levels |
 | IHP SG13G2 PDK | cells, SRAM macros and decks, in `$PDK_ROOT/ihp-sg13g2` |
 | Verilator 5 | the testbench (through signoff), the power-cycle simulation's reference model |
-| Icarus Verilog 13 | the four-state reset, scan shift, power-cycle and latency simulations |
+| Icarus Verilog 13 | the four-state reset, scan shift, power-cycle, latency, clock and reset, and playback reset simulations |
 | KLayout | layout pictures, the strict antenna deck |
 | Python 3, GNU make, ImageMagick | generators, the build and the pictures |
