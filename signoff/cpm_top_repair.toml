@@ -16,7 +16,19 @@ start = "build/cpm_top/results/ihp-sg13g2/cpm_top/clock_eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "release 1.3 repairs the power-good synchronizer, the power state's On command and the playback SRAMs' reset: its new cells, the power-good stages renamed as registers that reset high, the reset and phase buffers left without loads, and the diodes of rerouted nets, listed below by group; the fill is placed again, which none of the kept items counts"
 # the list is written by scripts/frozen_except.py from the ECO's change list
-except = []
+except = [
+  # removed: the power-good synchronizer's stages under their old names; they stay in place, renamed as registers that reset high
+  "u_power/u_pgood_sync/stage1$_DFF_PN0_",
+  "u_power/u_pgood_sync/stage2$_DFF_PN0_",
+  # removed: reset tree buffers left without loads when the playback registers moved
+  "cpm_reset_cfg_1_3",
+  "cpm_reset_cfg_1_91",
+  "cpm_reset_clk_1_136",
+  "cpm_reset_clk_1_192",
+  "cpm_reset_clk_1_3",
+  "cpm_reset_clk_1_43",
+  "cpm_reset_clk_1_79",
+]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
