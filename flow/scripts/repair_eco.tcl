@@ -449,6 +449,47 @@ if {$misses} {
   utl::error FLW 989 "repair ECO: $misses registers drive a playback SRAM from another reset"
 }
 
+# the first playback stage takes rst_clk_n from the tree net nearest to it that has room under
+# the fanout limit of eight, not from the root: a wire from the root's driver across the
+# logic column to the stage slowed that driver's output to 0.52 ns (run 015), over the reset
+# drivers' 0.3 ns
+proc tree_nets {root} {
+  set nets [list $root]
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![is_buffer [$iterm getInst]]} continue
+      set out [pin_net [$iterm getInst] X]
+      lappend nets $out
+      lappend queue $out
+    }
+  }
+  return $nets
+}
+lassign [$stage1 getLocation] stage_x stage_y
+set stage_net ""
+foreach net [tree_nets $clk_reset_net] {
+  if {$net eq $clk_reset_net} continue
+  set loads [llength [lsearch -all [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1]]
+  if {$loads >= 8} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getInst] eq $stage1} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {abs($x - $stage_x) + abs($y - $stage_y)}]
+    if {$stage_net eq "" || $distance < $stage_distance} {
+      set stage_net $net
+      set stage_distance $distance
+    }
+  }
+}
+if {$stage_net eq ""} {
+  utl::error FLW 992 "repair ECO: no net of rst_clk_n's tree with room for the playback stage"
+}
+move_pin [$stage1 findITerm D] $stage_net
+puts "playback stage 1 samples rst_clk_n on [$stage_net getName], [expr {$stage_distance / double($dbu)}] um away"
+
 # legalization of the new cells alone
 detailed_placement
 release_held
