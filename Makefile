@@ -59,6 +59,7 @@ ci-tests: $(REPAIR_DIR)/rtl.done
 	bash tests/reset_x/self_test.sh
 	bash tests/cases/clock_reset_split_release.sh
 	CLOCK_RESET_WORK=build/clock_reset/rtl bash tests/clock_reset/run.sh --rtl $(REPAIR_DIR)/rtl
+	bash tests/cases/dot_names_collision.sh
 
 # cpm_channel
 

@@ -60,6 +60,7 @@ Run  Level        Stage          Worst slack  TNS        Hold       Overflow  DR
 013  cpm_channel  antenna ECO    +0.061 ns    0          +0.040 ns  0         0    31,247    412,079 um2
 013  cpm_top      antenna ECO    +0.074 ns    0          +0.029 ns  0         0    24,115    395,855 um2
 014  cpm_top      clock ECO      +0.163 ns    0          +0.027 ns  0         0    24,067    397,448 um2
+015  cpm_top      repair ECO     +0.152 ns    0          +0.029 ns  0         0    24,123    398,660 um2
 ===  ===========  =============  ===========  =========  =========  ========  ===  ========  ==================
 
 Records:
@@ -89,8 +90,9 @@ Records:
 * 014: the clock unit's functional ECO on release 1.1.1's top, release 1.2; sign-off open
   on two of the ECO's goals, setup by 17.5 ps and the count of rerouted nets
   (runs/014-clock-unit-eco.rst)
-* 015: the top's repairs as a functional ECO on release 1.2's top, release 1.3; the edit
-  ran, routing and sign-off not finished in the record (runs/015-top-repair-eco.rst)
+* 015: the top's repairs as a functional ECO on release 1.2's top, release 1.3; SIGNOFF
+  PASS at both levels in a working tree, every goal met, the reset slew script failed on
+  ``rst_clk_n``'s root; a second attempt not finished (runs/015-top-repair-eco.rst)
 
 Stage times
 ===========

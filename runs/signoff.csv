@@ -79,3 +79,19 @@ cpm_top_clock_eco,setup_slack_ns,0.163475
 cpm_top_clock_eco,synth_cells,18534
 cpm_top_clock_eco,timed_endpoints,30431
 cpm_top_clock_eco,wire_length_um,1.89286e+06
+cpm_top_repair,bench_channel_msps,560.07
+cpm_top_repair,bench_peak_end_ns,184449
+cpm_top_repair,bench_peak_start_ns,41581
+cpm_top_repair,cell_area_um2,398660
+cpm_top_repair,core_area_um2,6.339e+06
+cpm_top_repair,die_area_um2,6.37587e+06
+cpm_top_repair,excepted_endpoints,6528
+cpm_top_repair,exceptions,10
+cpm_top_repair,hold_slack_ns,0.029271
+cpm_top_repair,max_delays_ns,47.142
+cpm_top_repair,period_ns,7.142
+cpm_top_repair,power_mw,332.838
+cpm_top_repair,setup_slack_ns,0.15199
+cpm_top_repair,synth_cells,18040
+cpm_top_repair,timed_endpoints,30453
+cpm_top_repair,wire_length_um,1.90935e+06

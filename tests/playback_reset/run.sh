@@ -57,13 +57,14 @@ done
 for file in "$sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
             "$sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
             "$here/find_macros.py" "$here/liberty_window.py" "$here/sdf_errors.py" "$here/sdf_prepare.py" \
+            "$here/dot_names.py" \
             "$here/cpm_playback_reset_tb.v"; do
   [ -f "$file" ] || fail "missing $file"
 done
 
 mkdir -p "$work" || fail "cannot create $work"
 work=$(realpath "$work")
-rm -f "$work"/macros.vh "$work"/annotate.sdf "$work"/*.vvp "$work"/*.log "$work"/*.err
+rm -f "$work"/macros.vh "$work"/annotate.sdf "$work"/netlist.v "$work"/*.vvp "$work"/*.log "$work"/*.err
 
 # setup and hold of A_MEN and A_WEN, the largest of their tables
 window=$(python3 "$here/liberty_window.py" "$liberty" A_MEN A_WEN) || fail "cannot read the setup and hold of $liberty"
@@ -71,6 +72,10 @@ setup_ps=${window% *}
 hold_ps=${window#* }
 echo "A_MEN/A_WEN setup ${setup_ps} ps, hold ${hold_ps} ps"
 
+# a copy of the netlist whose escaped names carry no '.', which Icarus would read as a
+# hierarchy separator in the SDF; sdf_prepare.py renames them there the same way
+python3 "$here/dot_names.py" "$netlist" "$work/netlist.v" || fail "cannot copy $netlist"
+netlist=$work/netlist.v
 python3 "$here/find_macros.py" "$netlist" "$work/macros.vh" || fail "cannot find the playback SRAMs in $netlist"
 python3 "$here/sdf_prepare.py" "$sdf" "$work/annotate.sdf" || fail "cannot prepare $sdf"
 

@@ -62,6 +62,10 @@ def main():
     with open(sys.argv[1]) as handle:
         text = handle.read()
     text, dropped = drop_timing_checks(text)
+    # an escaped '.' in a name is a hierarchy separator to Icarus: dot_names.py gives the
+    # netlist's copy '_' in its place, and so does this
+    renamed = text.count("\\.")
+    text = text.replace("\\.", "_")
 
     lines = text.splitlines()
     output = []
@@ -104,7 +108,8 @@ def main():
             result.append(item)
     with open(sys.argv[2], "w") as handle:
         handle.write("\n".join(result) + "\n")
-    print("SDF for Icarus: %d timing check groups dropped, %d bit paths merged into bus paths" % (dropped, merged_lines))
+    print("SDF for Icarus: %d timing check groups dropped, %d bit paths merged into bus paths, %d escaped '.' renamed"
+          % (dropped, merged_lines, renamed))
 
 
 if __name__ == "__main__":

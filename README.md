@@ -26,11 +26,20 @@ that `rst_n` does not force (specification, section Reset). The RTL and testbenc
 are patches in eco/, applied after release 1.2's to copies of rtl/ and tb/. The tests of
 the three faults fail on release 1.2 and pass on release 1.3's RTL: the bench tests
 `reset_pgood`, `chan_reset_loss` and `reset_playback_write`, and the playback reset
-simulation of a netlist with delays (`make test-playback-reset`). Run 015 has built the
-ECO's edit (350 reset pins on a planned tree of 53 buffers, 20 sequencer pins on
-`playback_phase`, 193 nets to reroute); its routing, sign-off and the own scripts on its
-database had not finished when this was written, and runs/015-top-repair-eco.rst says what
-ran.
+simulation of a netlist with delays (`make test-playback-reset`). Run 015's first attempt
+routed the ECO (350 reset pins on a planned tree of 53 buffers, 20 sequencer pins on
+`playback_phase`, 258 nets rerouted, no cell moved) and gave `SIGNOFF PASS
+cpm_channel_antenna: 30 passed` and `SIGNOFF PASS cpm_top_repair: 31 passed` in a working
+tree, with every goal of the ECO met (setup +0.152 ns, hold +0.029 ns), and `signoff run
+--release` passed at both levels. Two own scripts failed on it: the first playback reset
+stage loaded the root of `rst_clk_n` with a long wire, whose driver's slew was 0.520 ns
+against the reset drivers' 0.3 ns, and the playback reset simulation could not annotate the
+routed netlist. The ECO now takes the stage's input from a leaf of the tree, and the
+simulation renames the netlist's escaped names that hold a '.'; annotated so, the routed
+netlist with delays answered no access on the control port (responses unknown), so that
+simulation still fails on it, for a cause not yet found. The second ECO attempt had not
+finished when this was written. The figures of the layout that release 1.3
+will be are therefore not yet known; runs/015-top-repair-eco.rst says what ran.
 
 **Release 1.2, built and not signed off.** Release 1.2 (commit 379972b, run 014) is a
 functional ECO of the top's clock unit on release 1.1.1's routed top. It samples `rst_n` on
@@ -77,7 +86,9 @@ Figures name the run that made them (runs/runs.rst). Run 012 is the antenna ECO 
 (runs/012-antenna-eco.rst); run 013 is the one-command build and sign-off of release 1.1.1
 (runs/013-one-command-signoff.rst); run 014 is the clock unit's ECO of release 1.2
 (runs/014-clock-unit-eco.rst), whose sign-off is open on two goals. Timing is sign-off's,
-from its own extraction at each corner, unless marked.
+from its own extraction at each corner, unless marked. The table is release 1.2's; release
+1.3's figures wait for its second ECO attempt, and its first attempt's are in
+runs/015-top-repair-eco.rst.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -115,12 +126,19 @@ simulation fail in CI.
 
 ## Open items
 
-Release 1.3's ECO run, its sign-off at both levels in func, standby and shift, and the own
-scripts on its database and netlist have not finished (run 015).
+Release 1.3's second ECO attempt (run 015, with the playback stage's input on a leaf of
+`rst_clk_n`'s tree), its sign-off at both levels in func, standby and shift and the own
+scripts on its database and netlist have not finished. On the first attempt the reset slew
+script failed on `rst_clk_n`'s root driver (0.520 ns against 0.3 ns), and the playback reset
+simulation of the routed netlist fails: with the SDF's delays the control port answers no
+access, so no playback access is issued and its strobe checks show nothing (a listed miss,
+cause not found).
 
 One `make signoff` from a fresh clone with an empty build folder has not yet run for
-release 1.3, and `signoff run --release` has not run on its configuration. Release 1.3 is
-therefore not signed off, and no commit is named as its release.
+release 1.3, and `signoff run --release` has not run on such a build. Release 1.3 is
+therefore not signed off, and no commit is named as its release. On this machine the whole
+chain from release 1.0 to 1.3 and its sign-off is estimated at about five hours from the
+stage times of runs 013 to 015, not measured.
 
 Release 1.2's sign-off stays open on two of its ECO's own goals (signoff/pending, run 014),
 each after its first attempt:
@@ -145,8 +163,8 @@ Known weaknesses, not failures:
 * The playback reset simulation takes its timing window from the same run's reset-free
   accesses, plus 0.25 ns each side, so a change that rst_n causes inside that window is not
   told apart. It checks `A_MEN` and `A_WEN`; changes of `A_REN` are listed, not judged.
-  Icarus reads no timing checks, and a routed netlist that spells its hierarchy with an
-  escaped "." would make it fail.
+  Icarus reads no timing checks, and it reads an escaped '.' in the SDF as a hierarchy
+  separator, so the harness renames such a '.' to '_' in its copies of the netlist and SDF.
 * The bench test `reset_pgood` asserts `rst_n` from ON only, not from WAIT_LOW, RAMP or
   RESET, and `chan_reset_loss` does not check that a channel reset answered first ran.
   `reset_playback_write` predicts the response edge of an interrupted write from reset-free
