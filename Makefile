@@ -60,6 +60,8 @@ ci-tests: $(REPAIR_DIR)/rtl.done
 	bash tests/cases/clock_reset_split_release.sh
 	CLOCK_RESET_WORK=build/clock_reset/rtl bash tests/clock_reset/run.sh --rtl $(REPAIR_DIR)/rtl
 	bash tests/cases/dot_names_collision.sh
+	bash tests/cases/playback_reset_arrivals_bad_input.sh
+	bash tests/cases/playback_reset_clock_delay.sh $(REPAIR_DIR)/rtl
 
 # cpm_channel
 
@@ -978,7 +980,8 @@ signoff-scripts-1.3: $(CLOCK_ECO_START)/done
 	exit $$status
 
 # playback reset simulation of release 1.3's routed netlist, with an SDF written at the slow
-# corner from sign-off's extraction, and its failing case on release 1.2's RTL
+# corner from sign-off's extraction and the clocks' mean arrivals that the host runs on, and
+# its failing case on release 1.2's RTL
 PLAYBACK_RESET = build/playback_reset
 PLAYBACK_RESET_NETLIST ?= $(REPAIR)/6_final.v
 PLAYBACK_RESET_SPEF ?= $(SIGNOFF_TOP_1_3)/parasitics/slow_1p08V_125C.spef
@@ -990,8 +993,9 @@ test-playback-reset: $(REPAIR_DIR)/rtl.done $(CLOCK_ECO_DIR)/rtl.done
 	mkdir -p $(PLAYBACK_RESET)
 	SDF_LIBS="$(PLAYBACK_RESET_LIBS)" SDF_NETLIST=$(PLAYBACK_RESET_NETLIST) SDF_SPEF=$(PLAYBACK_RESET_SPEF) \
 	  SDF_SDC=constraints/cpm_top/func.sdc SDF_OUT=$(PLAYBACK_RESET)/cpm_top_slow.sdf \
+	  SDF_ARRIVALS=$(PLAYBACK_RESET)/arrivals.txt \
 	  sta -no_init -exit tests/playback_reset/netlist_sdf.tcl > $(PLAYBACK_RESET)/sdf.log 2>&1 || \
 	  { tail -20 $(PLAYBACK_RESET)/sdf.log; exit 1; }
 	PLAYBACK_RESET_WORK=$(PLAYBACK_RESET)/routed bash tests/playback_reset/run.sh --netlist $(PLAYBACK_RESET_NETLIST) \
-	  --sdf $(PLAYBACK_RESET)/cpm_top_slow.sdf --rtl $(REPAIR_DIR)/rtl
+	  --sdf $(PLAYBACK_RESET)/cpm_top_slow.sdf --arrivals $(PLAYBACK_RESET)/arrivals.txt --rtl $(REPAIR_DIR)/rtl
 	bash tests/cases/playback_reset_release_1_2.sh $(CLOCK_ECO_DIR)/rtl

@@ -19,7 +19,7 @@ if ! bash "$root/tests/playback_reset/dev_netlist.sh" "$rtl" "$work/netlist" slo
 fi
 
 PLAYBACK_RESET_WORK="$work/run" bash "$root/tests/playback_reset/run.sh" --netlist "$work/netlist/cpm_top.v" \
-  --sdf "$work/netlist/cpm_top.sdf" --rtl "$rtl" > "$work/run.log" 2>&1
+  --sdf "$work/netlist/cpm_top.sdf" --arrivals "$work/netlist/arrivals.txt" --rtl "$rtl" > "$work/run.log" 2>&1
 status=$?
 # the expected failure is shown indented, so that its lines are not read as this test's own
 sed 's/^/  | /' "$work/run.log"

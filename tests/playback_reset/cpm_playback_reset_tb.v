@@ -15,6 +15,9 @@ module cpm_playback_reset_tb;
   localparam HOST_LIMIT = 60;
   localparam POWER_POLLS = 200;
   localparam REPORTS = 3;
+  // the phase is read this long before the next clk edge at the registers; the port
+  // constraints have clk_cfg_phase valid 2.9 ns before it
+  localparam PHASE_LEAD = 1.0;
 
   localparam [15:0] PWR_CTRL = 16'h0004;
   localparam [15:0] PWR_STATUS = 16'h0008;
@@ -67,8 +70,18 @@ module cpm_playback_reset_tb;
   reg  [19:0]            scan_in;
   wire [19:0]            scan_out;
 
+  // clk reaches the netlist through an added transport delay of CLOCK_DELAY ns, if defined,
+  // as a clock tree longer than the netlist's own would
+`ifdef CLOCK_DELAY
+  reg clk_netlist;
+  initial clk_netlist = 1'b0;
+  always @(clk) clk_netlist <= #(`CLOCK_DELAY) clk;
+`else
+  wire clk_netlist = clk;
+`endif
+
   cpm_top dut (
-    .clk            (clk),
+    .clk            (clk_netlist),
     .rst_n          (rst_n),
     .cfg_awvalid    (cfg_awvalid),
     .cfg_awready    (cfg_awready),
@@ -118,6 +131,10 @@ module cpm_playback_reset_tb;
   integer scenario;
   integer setup_ps;
   integer hold_ps;
+  integer clk_arrival_ps;
+  integer cfg_arrival_ps;
+  real    clk_arrival;
+  real    cfg_arrival;
   real    setup_window;
   real    hold_window;
   reg [8*16-1:0] scenario_name;
@@ -132,6 +149,14 @@ module cpm_playback_reset_tb;
     if (!$value$plusargs("hold_ps=%d", hold_ps)) begin
       hold_ps = -1;
     end
+    if (!$value$plusargs("clk_arrival_ps=%d", clk_arrival_ps)) begin
+      clk_arrival_ps = -1;
+    end
+    if (!$value$plusargs("cfg_arrival_ps=%d", cfg_arrival_ps)) begin
+      cfg_arrival_ps = -1;
+    end
+    clk_arrival = clk_arrival_ps / 1000.0;
+    cfg_arrival = cfg_arrival_ps / 1000.0;
     setup_window = setup_ps / 1000.0;
     hold_window = hold_ps / 1000.0;
     case (scenario_name)
@@ -143,7 +168,8 @@ module cpm_playback_reset_tb;
     endcase
   end
 
-  // clock and edge count; edge n of clk is at edge_at(n)
+  // clock and edge count; edge n of clk is at edge_at(n) at the port, and at the registers
+  // at clk_arrival after it
   integer  edge_count;
   realtime port_edge_time;
 
@@ -163,8 +189,15 @@ module cpm_playback_reset_tb;
     end
   endfunction
 
-  // host samples at the clk_cfg edges, the clk edges that end a cycle with clk_cfg_phase high,
-  // and drives at the falling edge after them
+  // The port constraints time the control port against the mean arrival of clk_cfg at its
+  // registers, and clk_cfg_phase against that of clk (at_mean_arrival in the SDC), not
+  // against the clk port: with the slow corner's clock tree that arrival is more than half a
+  // period. The host runs on host_clk, the clk port delayed by clk_cfg's mean arrival: it
+  // samples at the clk_cfg edges, the host_clk rises that end a cycle with clk_cfg_phase
+  // high, and drives at the host_clk fall after them. clk_cfg_phase is read on phase_clk,
+  // PHASE_LEAD before the next clk edge at the registers.
+  reg        host_clk;
+  reg        phase_clk;
   reg        phase_before;
   reg        sample_awready;
   reg        sample_wready;
@@ -174,16 +207,27 @@ module cpm_playback_reset_tb;
   reg        sample_rvalid;
   reg [1:0]  sample_rresp;
   reg [31:0] sample_rdata;
+  integer    host_edge_count;
   integer    cfg_edge_count;
   event      cfg_edge;
 
-  always @(negedge clk) begin
+  initial begin
+    host_clk = 1'b0;
+    phase_clk = 1'b0;
+    host_edge_count = 0;
+  end
+
+  always @(clk) begin
+    host_clk <= #(cfg_arrival) clk;
+    phase_clk <= #(clk_arrival + PERIOD - PHASE_LEAD) clk;
+  end
+
+  always @(posedge phase_clk) begin
     phase_before = clk_cfg_phase;
   end
 
-  always @(posedge clk) begin
-    edge_count = edge_count + 1;
-    port_edge_time = $realtime;
+  always @(posedge host_clk) begin
+    host_edge_count = host_edge_count + 1;
     if (phase_before === 1'b1) begin
       sample_awready = cfg_awready;
       sample_wready = cfg_wready;
@@ -193,9 +237,14 @@ module cpm_playback_reset_tb;
       sample_rvalid = cfg_rvalid;
       sample_rresp = cfg_rresp;
       sample_rdata = cfg_rdata;
-      cfg_edge_count = edge_count;
+      cfg_edge_count = host_edge_count;
       -> cfg_edge;
     end
+  end
+
+  always @(posedge clk) begin
+    edge_count = edge_count + 1;
+    port_edge_time = $realtime;
   end
 
   // rail supervisor: power-good follows rail_mod_en after RAIL_DELAY cycles
@@ -399,7 +448,7 @@ module cpm_playback_reset_tb;
   task drive_point;
     begin
       @(cfg_edge);
-      @(negedge clk);
+      @(negedge host_clk);
       present_edge = cfg_edge_count;
     end
   endtask
@@ -421,7 +470,7 @@ module cpm_playback_reset_tb;
         waited = waited + 1;
         accepted = sample_awready === 1'b1 && sample_wready === 1'b1;
       end
-      @(negedge clk);
+      @(negedge host_clk);
       cfg_awvalid = 1'b0;
       cfg_wvalid = 1'b0;
       cfg_bready = 1'b1;
@@ -432,7 +481,7 @@ module cpm_playback_reset_tb;
         answered = sample_bvalid === 1'b1;
       end
       response = answered ? sample_bresp : 2'bxx;
-      @(negedge clk);
+      @(negedge host_clk);
       cfg_bready = 1'b0;
     end
   endtask
@@ -450,7 +499,7 @@ module cpm_playback_reset_tb;
         waited = waited + 1;
         accepted = sample_arready === 1'b1;
       end
-      @(negedge clk);
+      @(negedge host_clk);
       cfg_arvalid = 1'b0;
       cfg_rready = 1'b1;
       answered = 1'b0;
@@ -461,7 +510,7 @@ module cpm_playback_reset_tb;
       end
       response = answered ? sample_rresp : 2'bxx;
       read_data = sample_rdata;
-      @(negedge clk);
+      @(negedge host_clk);
       cfg_rready = 1'b0;
     end
   endtask
@@ -637,7 +686,7 @@ module cpm_playback_reset_tb;
         begin
           wait (cfg_awvalid === 1'b1 || cfg_arvalid === 1'b1);
           target_edge = present_edge + latency[channel];
-          assert_at = edge_at(target_edge - 1 - cycle_back) + (offset_index + 0.5) * PERIOD / OFFSETS;
+          assert_at = edge_at(target_edge - 1 - cycle_back) + clk_arrival + (offset_index + 0.5) * PERIOD / OFFSETS;
           if (assert_at <= $realtime) begin
             check(1'b0, "reset point after the access was presented");
           end else begin
@@ -666,8 +715,8 @@ module cpm_playback_reset_tb;
         read_expect(channel_base(channel) + PLAYBACK, pattern(channel, 0, 6));
       end
 
-      $display("%0s %0s: rst_n fell %0.3f ns after clk edge %0d, the issue edge is %0d; %0d A_MEN/A_WEN changes outside the window",
-               case_faults == 0 ? "PASS" : "FAIL", case_label, assert_at - edge_at(target_edge - 1 - cycle_back),
+      $display("%0s %0s: rst_n fell %0.3f ns after clk edge %0d at the registers, the issue edge is %0d; %0d A_MEN/A_WEN changes outside the window",
+               case_faults == 0 ? "PASS" : "FAIL", case_label, assert_at - edge_at(target_edge - 1 - cycle_back) - clk_arrival,
                target_edge - 1 - cycle_back, target_edge, case_faults);
       if (case_faults == 0) begin
         passed = passed + 1;
@@ -694,11 +743,19 @@ module cpm_playback_reset_tb;
     cfg_araddr = 16'd0;
     host_idle;
     #0;
-    if (scenario < 0 || setup_ps < 0 || hold_ps < 0) begin
-      $display("error: +scenario=write|read|arm|sequencer, +setup_ps and +hold_ps are needed");
+    if (scenario < 0 || setup_ps < 0 || hold_ps < 0 || clk_arrival_ps < 0 || cfg_arrival_ps < 0) begin
+      $display("error: +scenario=write|read|arm|sequencer, +setup_ps, +hold_ps, +clk_arrival_ps and +cfg_arrival_ps are needed");
       $display("0 passed, 1 failed");
       $finish;
     end
+    // the phase read must come before the host's edge and after clk_cfg_phase has settled
+    if (clk_arrival >= PERIOD || cfg_arrival >= PERIOD || cfg_arrival <= clk_arrival - PHASE_LEAD) begin
+      $display("error: mean clock arrivals clk %0.3f ns and clk_cfg %0.3f ns leave the host no clk_cfg edge to sample at",
+               clk_arrival, cfg_arrival);
+      $display("0 passed, 1 failed");
+      $finish;
+    end
+    $display("host clock: mean arrival of clk %0.3f ns, of clk_cfg %0.3f ns", clk_arrival, cfg_arrival);
     $display("scenario %0s: A_MEN/A_WEN setup %0.3f ns and hold %0.3f ns from the Liberty", scenario_name,
              setup_window, hold_window);
 
@@ -720,7 +777,8 @@ module cpm_playback_reset_tb;
     calibrating = 1'b0;
 
     check(normal_changes > 0, "normal accesses changed A_MEN or A_WEN");
-    check(insertion_low > 0.05 && insertion_high < HALF_PERIOD,
+    // A_CLK rises are counted to the last clk edge at the port, which holds below a period
+    check(insertion_low > 0.05 && insertion_high < PERIOD,
           "clk reaches the SRAMs with an annotated insertion delay");
     window_high = normal_latest + MARGIN;
     window_low = normal_earliest - MARGIN;

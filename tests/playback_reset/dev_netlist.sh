@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # usage: dev_netlist.sh RTL_DIR OUT_DIR [slow|typ]
-# Gate netlist of cpm_top for development, with cpm_channel as a black box, and its SDF.
+# Gate netlist of cpm_top for development, with cpm_channel as a black box, its SDF and the
+# mean arrival of clk and clk_cfg at their registers.
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -68,7 +69,9 @@ read_liberty $sram_lib
 read_liberty $lane_lib
 read_verilog $out/cpm_top.v
 link_design cpm_top
+source /opt/signoff/sdc.tcl
 create_clock -name clk -period 7.142 [get_ports clk]
+create_generated_clock -name clk_cfg -source [get_ports clk] -edges {1 2 5} [get_pins u_clock/u_cfg_gate/u_icg/GCLK]
 set_propagated_clock [all_clocks]
 set_input_transition 0.1 [all_inputs]
 report_checks -path_delay max -group_path_count 3 -format end
@@ -76,9 +79,16 @@ report_checks -path_delay min -group_path_count 3 -format end
 report_worst_slack -max
 report_worst_slack -min
 write_sdf -divider / -digits 4 $out/cpm_top.sdf
+set arrivals [open $out/arrivals.txt w]
+foreach clock {clk clk_cfg} {
+  puts \$arrivals "\$clock [mean_clock_arrival \$clock]"
+}
+close \$arrivals
 EOF
 timeout 1800 sta -no_init -exit "$out/sdf.tcl" > "$out/sdf.log" 2>&1 || fail "sta failed; see $out/sdf.log"
 [ -s "$out/cpm_top.sdf" ] || fail "no SDF written; see $out/sdf.log"
+[ -s "$out/arrivals.txt" ] || fail "no clock arrivals written; see $out/sdf.log"
 grep -E "worst slack|^Error" "$out/sdf.log"
 echo "netlist $out/cpm_top.v"
 echo "sdf $out/cpm_top.sdf"
+echo "arrivals $out/arrivals.txt"

@@ -1,5 +1,8 @@
 #!/usr/bin/env bash
-# usage: run.sh --netlist FILE --sdf FILE [--rtl DIR] [--liberty FILE] [--work DIR]
+# usage: run.sh --netlist FILE --sdf FILE --arrivals FILE [--rtl DIR] [--liberty FILE] [--work DIR]
+#              [--clock-delay NS]
+# The arrivals file gives the mean arrival of clk and clk_cfg at their registers in ns, one
+# 'CLOCK TIME' line each, as netlist_sdf.tcl writes it with the SDF; the host runs on them.
 # The partitions are the RTL of DIR, or of the project's rtl/ if no DIR is given.
 set -u
 
@@ -17,27 +20,62 @@ fail() {
 
 netlist=""
 sdf=""
+arrivals=""
+clock_delay=""
 rtl=""
 liberty="$sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib"
 work="${PLAYBACK_RESET_WORK:-$root/build/playback_reset}"
 while [ $# -gt 0 ]; do
   case "$1" in
-    --netlist|--sdf|--rtl|--liberty|--work)
+    --netlist|--sdf|--arrivals|--rtl|--liberty|--work|--clock-delay)
       [ $# -ge 2 ] || fail "$1 needs a value"
       case "$1" in
         --netlist) netlist="$2" ;;
         --sdf) sdf="$2" ;;
+        --arrivals) arrivals="$2" ;;
+        --clock-delay) clock_delay="$2" ;;
         --rtl) rtl="$2" ;;
         --liberty) liberty="$2" ;;
         --work) work="$2" ;;
       esac
       shift 2 ;;
-    *) fail "unknown argument $1 (usage: run.sh --netlist FILE --sdf FILE [--rtl DIR] [--liberty FILE] [--work DIR])" ;;
+    *) fail "unknown argument $1 (usage: run.sh --netlist FILE --sdf FILE --arrivals FILE [--rtl DIR] [--liberty FILE] [--work DIR])" ;;
   esac
 done
-[ -n "$netlist" ] && [ -n "$sdf" ] || fail "usage: run.sh --netlist FILE --sdf FILE [--rtl DIR] [--liberty FILE] [--work DIR]"
+[ -n "$netlist" ] && [ -n "$sdf" ] && [ -n "$arrivals" ] || fail "usage: run.sh --netlist FILE --sdf FILE --arrivals FILE [--rtl DIR] [--liberty FILE] [--work DIR]"
 [ -f "$netlist" ] || fail "missing netlist $netlist"
 [ -s "$sdf" ] || fail "missing SDF $sdf"
+[ -s "$arrivals" ] || fail "missing clock arrivals $arrivals"
+# --clock-delay puts a transport delay on clk ahead of the netlist, to try the host on a
+# longer clock tree; the arrivals must then include it
+defines=()
+if [ -n "$clock_delay" ]; then
+  [[ "$clock_delay" =~ ^[0-9]{1,3}(\.[0-9]+)?$ ]] || fail "--clock-delay takes a time in ns, not '$clock_delay'"
+  defines=(-DCLOCK_DELAY="$clock_delay")
+  echo "clk delayed by $clock_delay ns ahead of the netlist"
+fi
+# exactly one line for each of clk and clk_cfg, a time in ns of at most three integer digits
+clk_arrival_ps=""
+cfg_arrival_ps=""
+while read -r line || [ -n "$line" ]; do
+  if [[ "$line" =~ ^(clk|clk_cfg)\ ([0-9]{1,3}(\.[0-9]+)?)$ ]]; then
+    ns=${BASH_REMATCH[2]}
+    frac=""
+    [[ "$ns" == *.* ]] && frac=${ns#*.}
+    frac="${frac}000"
+    ps=$((10#${ns%%.*} * 1000 + 10#${frac:0:3}))
+    if [ "${BASH_REMATCH[1]}" = clk ]; then
+      [ -z "$clk_arrival_ps" ] || fail "clk given twice in $arrivals"
+      clk_arrival_ps=$ps
+    else
+      [ -z "$cfg_arrival_ps" ] || fail "clk_cfg given twice in $arrivals"
+      cfg_arrival_ps=$ps
+    fi
+  else
+    fail "unparsed line in $arrivals: '$line'"
+  fi
+done < "$arrivals"
+[ -n "$clk_arrival_ps" ] && [ -n "$cfg_arrival_ps" ] || fail "$arrivals lacks clk or clk_cfg"
 [ -f "$liberty" ] || fail "missing Liberty $liberty"
 netlist=$(realpath "$netlist")
 sdf=$(realpath "$sdf")
@@ -48,6 +86,7 @@ fi
 rtl=$(realpath "$rtl")
 echo "netlist $netlist"
 echo "sdf $sdf"
+echo "mean clock arrivals: clk $clk_arrival_ps ps, clk_cfg $cfg_arrival_ps ps"
 echo "partition RTL $rtl"
 echo "liberty $liberty"
 
@@ -97,7 +136,7 @@ done
 # Icarus answers the
 # edge-sensitive ifnone paths of the cell models with a "sorry" message and ignores the
 # timing checks; both messages are dropped, since the testbench checks the SRAM pins itself.
-timeout 600 iverilog -g2012 -gspecify -ginterconnect -Tmax -DSDF_FILE="\"$work/annotate.sdf\"" -I "$work" -s cpm_playback_reset_tb \
+timeout 600 iverilog -g2012 -gspecify -ginterconnect -Tmax -DSDF_FILE="\"$work/annotate.sdf\"" "${defines[@]}" -I "$work" -s cpm_playback_reset_tb \
   -o "$work/cpm_playback_reset_tb.vvp" "$here/cpm_playback_reset_tb.v" "${sources[@]}" \
   "$sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
   "$sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
@@ -115,7 +154,7 @@ fi
 pids=()
 for scenario in $scenarios; do
   (cd "$work" && exec timeout 3600 vvp -n "$work/cpm_playback_reset_tb.vvp" +scenario="$scenario" \
-    +setup_ps="$setup_ps" +hold_ps="$hold_ps") > "$work/$scenario.log" 2> "$work/$scenario.err" &
+    +setup_ps="$setup_ps" +hold_ps="$hold_ps" +clk_arrival_ps="$clk_arrival_ps" +cfg_arrival_ps="$cfg_arrival_ps") > "$work/$scenario.log" 2> "$work/$scenario.err" &
   pids+=($!)
 done
 statuses=()

@@ -35,10 +35,14 @@ tree, with every goal of the ECO met (setup +0.152 ns, hold +0.029 ns), and `sig
 stage loaded the root of `rst_clk_n` with a long wire, whose driver's slew was 0.520 ns
 against the reset drivers' 0.3 ns, and the playback reset simulation could not annotate the
 routed netlist. The ECO now takes the stage's input from a leaf of the tree, and the
-simulation renames the netlist's escaped names that hold a '.'; annotated so, the routed
-netlist with delays answered no access on the control port (responses unknown), so that
-simulation still fails on it, for a cause not yet found. The second ECO attempt had not
-finished when this was written. The figures of the layout that release 1.3
+simulation renames the netlist's escaped names that hold a '.'. Annotated so, the routed
+netlist with delays answered no access on the control port. The cause was the
+simulation's host, which sampled and drove on the clk port's edges, while the port
+constraints time the control port against the clocks' mean arrival at their registers
+(over half a period at the slow corner): the host now runs on those arrivals, which the
+SDF's script writes beside it, and a synthesized netlist with clk delayed by 3.7 ns, which
+failed as the routed one did, passes. The routed netlist has not yet been simulated with
+it. The second ECO attempt had not finished when this was written. The figures of the layout that release 1.3
 will be are therefore not yet known; runs/015-top-repair-eco.rst says what ran.
 
 **Release 1.2, built and not signed off.** Release 1.2 (commit 379972b, run 014) is a
@@ -130,9 +134,10 @@ Release 1.3's second ECO attempt (run 015, with the playback stage's input on a 
 `rst_clk_n`'s tree), its sign-off at both levels in func, standby and shift and the own
 scripts on its database and netlist have not finished. On the first attempt the reset slew
 script failed on `rst_clk_n`'s root driver (0.520 ns against 0.3 ns), and the playback reset
-simulation of the routed netlist fails: with the SDF's delays the control port answers no
-access, so no playback access is issued and its strobe checks show nothing (a listed miss,
-cause not found).
+simulation of the routed netlist failed: with the SDF's delays the control port answered no
+access, so no playback access was issued and its strobe checks showed nothing. Its host
+now runs on the clocks' mean arrival at their registers; that has passed on a synthesized
+netlist with a 3.7 ns clock delay, not yet on the routed one.
 
 One `make signoff` from a fresh clone with an empty build folder has not yet run for
 release 1.3, and `signoff run --release` has not run on such a build. Release 1.3 is
@@ -165,6 +170,9 @@ Known weaknesses, not failures:
   told apart. It checks `A_MEN` and `A_WEN`; changes of `A_REN` are listed, not judged.
   Icarus reads no timing checks, and it reads an escaped '.' in the SDF as a hierarchy
   separator, so the harness renames such a '.' to '_' in its copies of the netlist and SDF.
+  Its host samples and drives on the clk port delayed by the mean arrival of clk_cfg at its
+  registers, as the port constraints assume, at one corner (slow): a netlist whose outputs
+  are valid only in another frame is not tried.
 * The bench test `reset_pgood` asserts `rst_n` from ON only, not from WAIT_LOW, RAMP or
   RESET, and `chan_reset_loss` does not check that a channel reset answered first ran.
   `reset_playback_write` predicts the response edge of an interrupted write from reset-free
