@@ -180,7 +180,9 @@ Two failed, and ``make signoff`` ended with status 2:
   ``A_MEN`` or ``A_WEN`` outside the window, but with no access issued they show nothing.
   The same netlist answered every access in the clock and reset simulation, which runs
   without delays, and the synthesized netlist passed this simulation with delays; the cause
-  was not found in this run, and the test stays a listed miss.
+  was not found in this run. It was found later in the harness (runs/016-release-1-3.rst):
+  its host sampled and drove on the clk port's edges, while the slow-corner tree puts the
+  registers' clock 3.4 ns, almost half a period, behind the port.
 
 ``signoff run --release`` on the first attempt's databases passed at both levels:
 ``SIGNOFF PASS cpm_channel_antenna: 31 passed`` and ``SIGNOFF PASS cpm_top_repair: 32
@@ -191,8 +193,10 @@ Second attempt
 
 The ECO with the first stage's input moved (commit 35b19eb) was started again in the same
 working tree with ``make signoff SIGNOFF_ARGS=--record`` at 15:31, to the ECO, views,
-sign-off of both levels and the own scripts. It had not finished when this record was
-written, and no figure of it is given here.
+sign-off of both levels and the own scripts. Its ECO routed (one diode, 193 touched nets)
+and its views were written; the machine was replaced before its sign-off ended, and its
+build folder went with it. No figure of it is given here. The ECO of commit 35b19eb was
+built again from an empty build folder in run 016.
 
 Stage times
 ===========

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# The playback reset simulation's host must keep step with a clock tree of more than half a
-# clk period, as the routed top's is at the slow corner (the port constraints time the
-# control port against the clocks' mean arrival at their registers). The netlist is a
+# The playback reset simulation's host must keep step with a clock tree of half a clk period
+# or more; the routed top's registers see clk 3.4 ns after the port at the slow corner, and
+# the port constraints time the control port against the clocks' mean arrival at their
+# registers. The netlist is a
 # synthesized one of release 1.3's RTL with the cells' delays, and clk reaches it through an
 # added transport delay of 3.7 ns; the arrivals that the host runs on include that delay.
 # Run on the port's own clock edges, the host lost its handshakes here ("answered 0").

@@ -191,8 +191,8 @@ module cpm_playback_reset_tb;
 
   // The port constraints time the control port against the mean arrival of clk_cfg at its
   // registers, and clk_cfg_phase against that of clk (at_mean_arrival in the SDC), not
-  // against the clk port: with the slow corner's clock tree that arrival is more than half a
-  // period. The host runs on host_clk, the clk port delayed by clk_cfg's mean arrival: it
+  // against the clk port. With the slow corner's clock tree that arrival is close to half a
+  // period, so what an edge launches changes after the port's next fall. The host runs on host_clk, the clk port delayed by clk_cfg's mean arrival: it
   // samples at the clk_cfg edges, the host_clk rises that end a cycle with clk_cfg_phase
   // high, and drives at the host_clk fall after them. clk_cfg_phase is read on phase_clk,
   // PHASE_LEAD before the next clk edge at the registers.

@@ -39,7 +39,7 @@ simulation renames the netlist's escaped names that hold a '.'. Annotated so, th
 netlist with delays answered no access on the control port. The cause was the
 simulation's host, which sampled and drove on the clk port's edges, while the port
 constraints time the control port against the clocks' mean arrival at their registers
-(over half a period at the slow corner): the host now runs on those arrivals, which the
+(3.4 ns at the slow corner, almost half a period): the host now runs on those arrivals, which the
 SDF's script writes beside it, and a synthesized netlist with clk delayed by 3.7 ns, which
 failed as the routed one did, passes. The routed netlist has not yet been simulated with
 it. The second ECO attempt had not finished when this was written. The figures of the layout that release 1.3
