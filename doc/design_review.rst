@@ -407,4 +407,5 @@ simulation with the cells' and wires' delays.
        rst_n does not force.
      - ``make test-playback-reset`` (netlist with sign-off's delays, rst_n at 16 offsets
        across the cycle before and the issue cycle of a write, a read, an ARM and a
-       sequencer read); release 1.2's RTL fails it; bench ``reset_playback_write``
+       sequencer read; 1,008 checks passed on run 016's routed netlist); release 1.2's RTL
+       fails it; bench ``reset_playback_write``

@@ -10,8 +10,10 @@ chip around the block must provide and what it receives. The function, ports and
 are specified in the block specification and the interface specification.
 
 Every figure below names the sign-off or flow run that made it. The present figures are of
-run 012, the antenna ECO of release 1.1 on release 1.0's databases and its sign-off, which
-gave SIGNOFF PASS at both levels. Its limits and open items are listed at the end.
+run 016, the one-command build and sign-off of release 1.3 (releases 1.0 to 1.3 rebuilt,
+with the top's ECOs of releases 1.1.1, 1.2 and 1.3), which gave SIGNOFF PASS at both
+levels; figures that only an earlier run measured name it. Its limits and open items are
+listed at the end.
 
 .. The tables marked "printed by" are the output of the script named in the comment, run on
    the finished run named there. After the next run, replace each with the script's new
@@ -24,9 +26,9 @@ Signal pins lie on the south edge (Metal2) and the east edge (Metal3). The contr
 the clock, the reset, the rail control and the scan ports are on the south edge, below the
 logic column, with ``clk`` alone at the southwest corner. The sample outputs are on the
 east edge, grouped by channel at the height of the channel's partition. Positions are the
-pin centres along the edge, from the die's origin, in the final database of run 012.
+pin centres along the edge, from the die's origin, in the final database of run 016.
 
-.. printed by scripts/pin_table.tcl, PINS_ODB=build/cpm_top/results/ihp-sg13g2/cpm_top/antenna/6_final.odb (run 012)
+.. printed by scripts/pin_table.tcl, PINS_ODB=build/cpm_top/results/ihp-sg13g2/cpm_top/repair/6_final.odb (run 016)
 
 =================  =========  =====  =====  ======  =========  =======
 Pins               Direction  Count  Edge   Layer   From (um)  To (um)
@@ -80,7 +82,7 @@ dac_valid[3]       output     1      east   Metal3  2804.34    2804.34
 The supply pins are the top's TopMetal2 straps, which run across the whole width of the
 block. The chip's grid connects to them from above.
 
-.. printed by scripts/pin_table.tcl, as above (run 012)
+.. printed by scripts/pin_table.tcl, as above (run 016)
 
 =======  =========  ======  ==========  ==========  ==========  ==================  =================
 Net      Layer      Straps  Direction   Width (um)  Pitch (um)  Centres             Extent
@@ -104,8 +106,8 @@ VDD_MOD  1.2 V    the four partitions, switched by a load switch on the board
 VSS      0 V      both, shared
 =======  =======  ==============================================================
 
-The power is estimated at 332.7 mW at the typical corner and the peak workload (run 012).
-VDD_MOD carries 292.0 mW of it, 73.1 mW for each partition, and VDD_AON 40.2 mW.
+The power is estimated at 332.8 mW at the typical corner and the peak workload (run 016).
+VDD_MOD carries 292.0 mW of it, 73.1 mW for each partition, and VDD_AON 40.4 mW.
 The peak workload is the window of the testbench's workload run in which all four channels
 play random symbols at two samples per symbol at full scale (41,581 to 184,449 ns of the
 run's 190,134 ns), and the channels deliver samples throughout it. Glitch power is left
@@ -120,27 +122,27 @@ points. The taps of VDD_MOD and VSS lie only on straps that cross a partition, n
 strap over the channel between two partitions. The current of each tap is the current that
 leaves it in sign-off's static analysis.
 
-.. printed by scripts/ir_map.py build/signoff/cpm_top_antenna --config signoff/cpm_top_antenna.toml --label "run 012"
-   --rst, in make handoff-reports (run 012)
+.. printed by scripts/ir_map.py build/signoff/cpm_top_repair --config signoff/cpm_top_repair.toml --label "run 016"
+   --rst, in make handoff-reports (run 016)
 
 =======  =========  ======  =======  ============
 Rail     Layer      x (um)  y (um)   Current (mA)
 =======  =========  ======  =======  ============
-VDD_AON  TopMetal2  1961.2  363.78   8.94
-VDD_AON  TopMetal2  1961.2  1083.78  8.67
-VDD_AON  TopMetal2  1961.2  1743.78  8.07
-VDD_AON  TopMetal2  1961.2  2463.78  7.85
+VDD_AON  TopMetal2  1961.2  363.78   9.02
+VDD_AON  TopMetal2  1961.2  1083.78  8.70
+VDD_AON  TopMetal2  1961.2  1743.78  8.08
+VDD_AON  TopMetal2  1961.2  2463.78  7.86
 VDD_MOD  TopMetal2  418.8   223.78   55.33
 VDD_MOD  TopMetal2  1256.2  763.78   41.19
 VDD_MOD  TopMetal2  418.8   1183.78  24.41
 VDD_MOD  TopMetal2  1256.2  1663.78  29.60
 VDD_MOD  TopMetal2  418.8   2083.78  42.21
 VDD_MOD  TopMetal2  1256.2  2563.78  50.96
-VSS      TopMetal2  837.5   383.78   49.39
-VSS      TopMetal2  837.5   1043.78  53.74
+VSS      TopMetal2  837.5   383.78   49.43
+VSS      TopMetal2  837.5   1043.78  53.76
 VSS      TopMetal2  837.5   1763.78  55.87
-VSS      TopMetal2  837.5   2483.78  53.78
-VSS      TopMetal2  1961.2  683.78   34.87
+VSS      TopMetal2  837.5   2483.78  53.79
+VSS      TopMetal2  1961.2  683.78   34.92
 VSS      TopMetal2  1961.2  2123.78  29.58
 =======  =========  ======  =======  ============
 
@@ -155,16 +157,16 @@ Static drop
 
 The limit is the specification's 2% of the supply at 1.25 times the peak workload, split
 into 0.8% inside the partition and 0.8% at the top (block specification, section Static IR
-drop). The top's worst drop from the taps at the peak workload (run 012):
+drop). The top's worst drop from the taps at the peak workload (run 016):
 
-.. printed by scripts/ir_map.py, as above (run 012)
+.. printed by scripts/ir_map.py, as above (run 016)
 
 =======  ===============  ============  ==================  ================
 Rail     Worst drop (mV)  Of 1.2 V (%)  At                  x, y (um)
 =======  ===============  ============  ==================  ================
-VDD_AON  2.62             0.218         place7302           1745.73, 657.89
+VDD_AON  2.64             0.220         place7302           1745.73, 657.89
 VDD_MOD  8.36             0.697         u_chan3             859.40, 2475.90
-VSS      5.26             0.439         cpm_antenna_eco_11  1738.32, 1379.70
+VSS      5.27             0.439         cpm_antenna_eco_35  1738.32, 1379.70
 =======  ===============  ============  ==================  ================
 
 Every rail is within the top's 0.8%. The worst VDD_MOD node is a partition, ``u_chan3``
@@ -177,14 +179,14 @@ VSS at a 60 um pitch; at 5 um, with no VSS tap over ``u_chan3``, run 010 read 0.
 VDD_MOD and 1.33% on VSS. The worst VSS and VDD_AON nodes now lie in the logic column.
 
 Inside the partition, fed at its pins, the worst drop is 1.03 mV on VDD and 0.70 mV on VSS
-(run 012). The sum of both levels on each rail, scaled to 1.25 times the peak workload:
+(run 016). The sum of both levels on each rail, scaled to 1.25 times the peak workload:
 
-.. printed by scripts/ir_budget.py (top and partition run 012)
+.. printed by scripts/ir_budget.py (top and partition run 016)
 
 =======  ======  ============  ======  ========  =====  ======
 Rail     Top     Partition     Sum     At 1.25x  Limit  Result
 =======  ======  ============  ======  ========  =====  ======
-VDD_AON  0.218%  --            0.218%  0.273%    2%     within
+VDD_AON  0.220%  --            0.220%  0.275%    2%     within
 VDD_MOD  0.697%  0.086% (VDD)  0.782%  0.978%    2%     within
 VSS      0.439%  0.058% (VSS)  0.497%  0.621%    2%     within
 =======  ======  ============  ======  ========  =====  ======
@@ -205,14 +207,14 @@ count from the mean clock arrival at the port registers, so they hold for neighb
 registers are clocked at that arrival.
 
 ================================================  ============  ============  ============
-Figure (run 012)                                  Slow          Typical       Fast
+Figure (run 016 unless marked)                    Slow          Typical       Fast
 ================================================  ============  ============  ============
-mean arrival at the clk port registers            3.394 ns      2.167 ns      1.498 ns
-largest difference from that mean                 0.185 ns      0.121 ns      0.083 ns
-mean arrival at the clk_cfg port registers        3.328 ns      2.107 ns      1.434 ns
-largest difference from that mean                 0.108 ns      0.046 ns      0.027 ns
-insertion delay, flat over both levels, latest    3.678 ns      2.390 ns      1.670 ns
-skew, flat over both levels                       0.500 ns      0.360 ns      0.291 ns
+mean arrival at the clk port registers            3.395 ns      2.168 ns      1.498 ns
+largest difference from that mean (run 012)      0.185 ns      0.121 ns      0.083 ns
+mean arrival at the clk_cfg port registers        3.338 ns      2.112 ns      1.437 ns
+largest difference from that mean (run 012)      0.108 ns      0.046 ns      0.027 ns
+insertion delay, flat over both levels, latest    3.678 ns      2.391 ns      1.670 ns
+skew, flat over both levels                       0.500 ns      0.355 ns      0.287 ns
 partition clock pins                              1.959 to      1.235 to      0.838 to
                                                   2.138 ns      1.392 ns      0.966 ns
 partition clock pin to its registers and SRAMs    1.219 to      0.802 to      0.560 to
@@ -220,7 +222,7 @@ partition clock pin to its registers and SRAMs    1.219 to      0.802 to      0.
 ================================================  ============  ============  ============
 
 The port register figures are sign-off's, at its own extraction of each corner. The flat
-figures are those of ``make clock-insertion`` over 11,739 clock pins of both levels, on
+figures are those of ``make clock-insertion`` over 11,741 clock pins of both levels, on
 sign-off's extraction at each corner. Insertion delay and skew are within their limits at
 every corner.
 
@@ -292,9 +294,9 @@ asserted after every scan session. Outside scan mode every ``scan_out`` reads 0.
 
 =====================  ==============================
 Chains                 Flops (scan shift simulation,
-                       netlists of run 012)
+                       netlists of run 016)
 =====================  ==============================
-0 to 3 (top)           742, 743, 742, 743
+0 to 3 (top)           746, 743, 742, 741
 4 to 19 (partitions)   546 or 547 each
 =====================  ==============================
 
@@ -315,9 +317,7 @@ Views
 
 The hand-off views of release 1.3 are written by ``make handoff-1.3`` to
 ``build/cpm_top/views_repair`` from the database of the top's repair ECO, with the same
-files as release 1.2's views in ``build/cpm_top/views_clock_eco``. The latest views written
-are release 1.2's, of run 014; release 1.3's are written once its ECO (run 015) has
-finished. The ECOs of releases 1.2 and 1.3 keep the pins, the outline and every
+files as release 1.2's views in ``build/cpm_top/views_clock_eco``; run 016 wrote them. The ECOs of releases 1.2 and 1.3 keep the pins, the outline and every
 placed cell of release 1.1.1, which their sign-off's frozen check confirms, so the pin
 table above holds for them.
 

@@ -61,6 +61,8 @@ Run  Level        Stage          Worst slack  TNS        Hold       Overflow  DR
 013  cpm_top      antenna ECO    +0.074 ns    0          +0.029 ns  0         0    24,115    395,855 um2
 014  cpm_top      clock ECO      +0.163 ns    0          +0.027 ns  0         0    24,067    397,448 um2
 015  cpm_top      repair ECO     +0.152 ns    0          +0.029 ns  0         0    24,123    398,660 um2
+016  cpm_channel  antenna ECO    +0.061 ns    0          +0.040 ns  0         0    31,247    412,079 um2
+016  cpm_top      repair ECO     +0.155 ns    0          +0.029 ns  0         0    24,123    398,660 um2
 ===  ===========  =============  ===========  =========  =========  ========  ===  ========  ==================
 
 Records:
@@ -92,12 +94,17 @@ Records:
   (runs/014-clock-unit-eco.rst)
 * 015: the top's repairs as a functional ECO on release 1.2's top, release 1.3; SIGNOFF
   PASS at both levels in a working tree, every goal met, the reset slew script failed on
-  ``rst_clk_n``'s root; a second attempt not finished (runs/015-top-repair-eco.rst)
+  ``rst_clk_n``'s root; a second attempt lost with its machine (runs/015-top-repair-eco.rst)
+* 016: release 1.0 to 1.3 rebuilt and signed off by one ``make signoff`` from an empty
+  build folder, with the first playback reset stage on a leaf of ``rst_clk_n``'s tree;
+  SIGNOFF PASS at both levels and with --release, the reset slew script passing; the
+  playback reset simulation failed there for a harness fault and passed with the mended
+  harness on the same build; release 1.3 (runs/016-release-1-3.rst)
 
 Stage times
 ===========
 
-Runs 012 and 013 time their stages in their records. Wall time of each stage of run 011, one clean ``make signoff`` on this machine (15 cores),
+Runs 012 to 016 time their stages in their records. Wall time of each stage of run 011, one clean ``make signoff`` on this machine (15 cores),
 from the flow's logs and make's stamps. The flow ran at 8 threads. The partition's
 sign-off runs beside the top's flow, so its time adds nothing to the total of 3 h 52 min.
 

@@ -87,11 +87,11 @@ cpm_top_repair,core_area_um2,6.339e+06
 cpm_top_repair,die_area_um2,6.37587e+06
 cpm_top_repair,excepted_endpoints,6528
 cpm_top_repair,exceptions,10
-cpm_top_repair,hold_slack_ns,0.029271
+cpm_top_repair,hold_slack_ns,0.02924
 cpm_top_repair,max_delays_ns,47.142
 cpm_top_repair,period_ns,7.142
-cpm_top_repair,power_mw,332.838
-cpm_top_repair,setup_slack_ns,0.15199
+cpm_top_repair,power_mw,332.835
+cpm_top_repair,setup_slack_ns,0.154981
 cpm_top_repair,synth_cells,18040
 cpm_top_repair,timed_endpoints,30453
-cpm_top_repair,wire_length_um,1.90935e+06
+cpm_top_repair,wire_length_um,1.90908e+06

@@ -9,41 +9,40 @@ placed four times on the switched rail VDD_MOD, and the top level `cpm_top` hold
 AXI4-Lite control port, the playback memories and sequencers, the power-state controller,
 the isolation clamps and the output registers on VDD_AON.
 
-![cpm_top of release 1.2 (run 014): the four partitions in green on the west, the playback SRAMs in olive and the top's cells in cyan in the logic column](runs/img/014_cpm_top_blocks.png)
+![cpm_top of release 1.3 (run 016): the four partitions in green on the west, the playback SRAMs in olive and the top's cells in cyan in the logic column](runs/img/016_cpm_top_blocks.png)
 
-**Release 1.3, in layout, not signed off.** Release
-1.3 repairs three faults of release 1.2's top RTL by a functional ECO on release 1.2's
-routed top (run 015, runs/015-top-repair-eco.rst). After `rst_n`, the power-good
-synchronizer read 0 for two cycles, which the next On took for a low, so an On written at
-once passed WAIT_LOW on a power-good still high from before; the synchronizer now resets
-high. A `PWR_CTRL` write of ON and CHAN_RESET that met a loss of power-good was answered as
-a channel reset and then started a new On sequence from OFF; the power state now takes an
-On only from a write without CHAN_RESET. Asserting `rst_n` forced `clk_cfg_phase` high and
-cleared the registers that drive the playback SRAMs at once, so that an SRAM's enable and
-write strobe could change between clk edges; those registers now take `rst_playback_n`,
-which acts on clk edges two edges after `rst_clk_n`, and the sequencers a copy of `phase`
-that `rst_n` does not force (specification, section Reset). The RTL and testbench changes
-are patches in eco/, applied after release 1.2's to copies of rtl/ and tb/. The tests of
-the three faults fail on release 1.2 and pass on release 1.3's RTL: the bench tests
-`reset_pgood`, `chan_reset_loss` and `reset_playback_write`, and the playback reset
-simulation of a netlist with delays (`make test-playback-reset`). Run 015's first attempt
-routed the ECO (350 reset pins on a planned tree of 53 buffers, 20 sequencer pins on
-`playback_phase`, 258 nets rerouted, no cell moved) and gave `SIGNOFF PASS
-cpm_channel_antenna: 30 passed` and `SIGNOFF PASS cpm_top_repair: 31 passed` in a working
-tree, with every goal of the ECO met (setup +0.152 ns, hold +0.029 ns), and `signoff run
---release` passed at both levels. Two own scripts failed on it: the first playback reset
-stage loaded the root of `rst_clk_n` with a long wire, whose driver's slew was 0.520 ns
-against the reset drivers' 0.3 ns, and the playback reset simulation could not annotate the
-routed netlist. The ECO now takes the stage's input from a leaf of the tree, and the
-simulation renames the netlist's escaped names that hold a '.'. Annotated so, the routed
-netlist with delays answered no access on the control port. The cause was the
-simulation's host, which sampled and drove on the clk port's edges, while the port
-constraints time the control port against the clocks' mean arrival at their registers
-(3.4 ns at the slow corner, almost half a period): the host now runs on those arrivals, which the
-SDF's script writes beside it, and a synthesized netlist with clk delayed by 3.7 ns, which
-failed as the routed one did, passes. The routed netlist has not yet been simulated with
-it. The second ECO attempt had not finished when this was written. The figures of the layout that release 1.3
-will be are therefore not yet known; runs/015-top-repair-eco.rst says what ran.
+**Release 1.3, signed off.** Release 1.3 repairs three faults of release 1.2's top RTL by a
+functional ECO on release 1.2's routed top (runs 015 and 016). After `rst_n`, the
+power-good synchronizer read 0 for two cycles, which the next On took for a low, so an On
+written at once passed WAIT_LOW on a power-good still high from before; the synchronizer
+now resets high. A `PWR_CTRL` write of ON and CHAN_RESET that met a loss of power-good was
+answered as a channel reset and then started a new On sequence from OFF; the power state
+now takes an On only from a write without CHAN_RESET. Asserting `rst_n` forced
+`clk_cfg_phase` high and cleared the registers that drive the playback SRAMs at once, so
+that an SRAM's enable and write strobe could change between clk edges; those registers now
+take `rst_playback_n`, which acts on clk edges two edges after `rst_clk_n`, and the
+sequencers a copy of `phase` that `rst_n` does not force (specification, section Reset).
+The RTL and testbench changes are patches in eco/, applied after release 1.2's to copies of
+rtl/ and tb/. The tests of the three faults fail on release 1.2 and pass on release 1.3's
+RTL: the bench tests `reset_pgood`, `chan_reset_loss` and `reset_playback_write`, and the
+playback reset simulation of a netlist with delays (`make test-playback-reset`).
+
+One `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit 31be40c with an empty
+build folder rebuilt releases 1.0 to 1.3 in 4 h 12 min and gave `SIGNOFF PASS
+cpm_channel_antenna: 30 passed` and `SIGNOFF PASS cpm_top_repair: 31 passed`, each one full
+`signoff run` over the modes func, standby and shift, with every goal of the ECO met (setup
++0.155 ns, hold +0.029 ns, no cell moved, 262 nets rerouted against a bound of 579), and
+`signoff run --release` then passed at both levels on the same databases (31 and 32
+passed) (run 016, runs/016-release-1-3.rst). Every own script passed in that command but
+one: the playback reset simulation, whose host sampled and drove on the clk port's edges
+while the port constraints time the control port against the clocks' mean arrival at the
+registers (3.4 ns at the slow corner, almost half a period), so it lost its handshakes.
+Commits c62c5bf and 39bd56b run the host on those arrivals; they change tests and no input
+of the layout, and `make test-playback-reset` at commit 39bd56b on the same build, which
+rebuilt nothing, passed (1,008 checks) while release 1.2's RTL failed as it must. The
+whole command has not been run again at commit 39bd56b. Release 1.3 is the commit
+that records run 016; against commit 39bd56b it changes only documents and records, and
+the layout is that of commit 31be40c's build.
 
 **Release 1.2, built and not signed off.** Release 1.2 (commit 379972b, run 014) is a
 functional ECO of the top's clock unit on release 1.1.1's routed top. It samples `rst_n` on
@@ -89,61 +88,55 @@ signs off its configurations.
 Figures name the run that made them (runs/runs.rst). Run 012 is the antenna ECO of release 1.1
 (runs/012-antenna-eco.rst); run 013 is the one-command build and sign-off of release 1.1.1
 (runs/013-one-command-signoff.rst); run 014 is the clock unit's ECO of release 1.2
-(runs/014-clock-unit-eco.rst), whose sign-off is open on two goals. Timing is sign-off's,
-from its own extraction at each corner, unless marked. The table is release 1.2's; release
-1.3's figures wait for its second ECO attempt, and its first attempt's are in
-runs/015-top-repair-eco.rst.
+(runs/014-clock-unit-eco.rst), whose sign-off is open on two goals; run 016 is the
+one-command build and sign-off of release 1.3 (runs/016-release-1-3.rst). Timing is
+sign-off's, from its own extraction at each corner, unless marked. The table is release
+1.3's.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clock period, slow corner | 7.142 ns | met: cpm_channel +0.061 ns (run 013), cpm_top +0.163 ns; flat over both levels +0.085 ns | run 014 |
-| hold, every corner | 0 ns at least | met: cpm_channel +0.040 ns (run 013), cpm_top +0.027 ns; flat +0.027 ns | run 014 |
+| clock period, slow corner | 7.142 ns | met: cpm_channel +0.061 ns, cpm_top +0.155 ns; flat over both levels +0.085 ns | run 016 |
+| hold, every corner | 0 ns at least | met: cpm_channel +0.040 ns, cpm_top +0.029 ns; flat +0.029 ns | run 016 |
 | channel rate | 560 MS/s at least | 560.07 MS/s | testbench run `workload` |
 | playback read to first sample | 20 cycles at most, fixed | 16, measured at the sequencer's SRAM port; trigger to first sample 21 | `make test-latency` |
-| insertion delay from clk, flat | 5.1 ns at most | 3.678 ns slow, 2.390 ns typical, 1.670 ns fast | run 014, `make clock-insertion` |
-| clock skew, flat over both levels | 0.6 ns at most | 0.500 ns slow, 0.359 ns typical, 0.289 ns fast | run 014, `make clock-insertion` |
-| static IR drop | 2% at 1.25 times the peak workload, 0.8% a level | cpm_channel 0.086% (run 013); cpm_top VDD_AON 0.22%, VDD_MOD 0.70%, VSS 0.44% (0.8% a level); the sum of both levels at 1.25 times is 0.98% (VDD_MOD) at most | run 014 |
-| slew, capacitance, fanout | the kit's limits | met at both levels | runs 013 and 014 |
-| reset drivers' output slew, slow corner | 0.3 ns at most (release 1.2) | 0.211 ns on `rst_clk_n`, 0.222 ns on `rst_cfg_n` | run 014, `scripts/reset_slew.sh` |
-| first clk_cfg cycle out of reset | two clk periods (release 1.2) | two at every release offset and either resolution of the first stage | run 014, `make test-clock-reset` |
-| DRC, LVS, antennas | none | none at both levels in sign-off; the top's DRC with the partitions and SRAMs as black boxes | runs 013 and 014 |
-| antennas, strict reading | cumulative ratio 200 | no gate over 200 in the partition alone (run 013) or in the top with the partitions merged (run 014) | `make strict-antenna` |
-| outline | 1,110,000 um2 a partition, 6,450,000 um2 the block | 1,104,360 um2; 6,375,870 um2 (2,250 x 2,834 um, aspect ratio 1.26) | run 013 |
-| placed cells | about 78,000 (17,000 a partition, 10,000 top) | 149,055 (31,247 a partition, 24,067 top), SRAMs included | run 014 |
-| SRAMs | 20 | 20 | run 013 |
+| insertion delay from clk, flat | 5.1 ns at most | 3.678 ns slow, 2.391 ns typical, 1.670 ns fast | run 016, `make clock-insertion` |
+| clock skew, flat over both levels | 0.6 ns at most | 0.500 ns slow, 0.355 ns typical, 0.287 ns fast | run 016, `make clock-insertion` |
+| static IR drop | 2% at 1.25 times the peak workload, 0.8% a level | cpm_channel 0.086%; cpm_top VDD_AON 0.22%, VDD_MOD 0.70%, VSS 0.44% (0.8% a level); the sum of both levels at 1.25 times is 0.98% (VDD_MOD) at most | run 016, `make handoff-reports` |
+| slew, capacitance, fanout | the kit's limits | met at both levels | run 016 |
+| reset drivers' output slew, slow corner | 0.3 ns at most (release 1.2) | 0.209 ns on `rst_clk_n`, 0.222 ns on `rst_cfg_n`, 0.203 ns on `rst_playback_n` | run 016, `scripts/reset_slew.sh` |
+| first clk_cfg cycle out of reset | two clk periods (release 1.2) | two at every release offset and either resolution of the first stage | run 016, `make test-clock-reset` |
+| DRC, LVS, antennas | none | none at both levels in sign-off; the top's DRC with the partitions and SRAMs as black boxes | run 016 |
+| antennas, strict reading | cumulative ratio 200 | no gate over 200 in the partition alone or in the top with the partitions merged | run 016, `make strict-antenna` |
+| outline | 1,110,000 um2 a partition, 6,450,000 um2 the block | 1,104,360 um2; 6,375,870 um2 (2,250 x 2,834 um, aspect ratio 1.26) | run 016 |
+| placed cells | about 78,000 (17,000 a partition, 10,000 top) | 149,111 (31,247 a partition, 24,123 top), SRAMs included | run 016 |
+| SRAMs | 20 | 20 | run 016 |
 | partition utilization at floorplan | 53% | 52.2% | run 002 |
-| channels between partitions | 40 um at most | 39.9 um | run 013, floorplan check |
-| power at the peak workload | -- | 332.7 mW (VDD_MOD 292.0 mW, VDD_AON 40.2 mW), typical corner, an estimate without glitch power | run 014 |
-| coverage, lines and branches | 90% | cpm_top 99.5% and 99.4%, cpm_channel 99.5% and 99.5% | CI |
-| mutants caught | 26 of 30, 14 of 20 in control | cpm_top 26 and 19 (release 1.2's RTL and testbench), cpm_channel 28 and 19 | CI |
+| channels between partitions | 40 um at most | 39.9 um | run 016, floorplan check |
+| power at the peak workload | -- | 332.8 mW, typical corner, an estimate without glitch power | run 016 |
+| coverage, lines and branches | 90% | cpm_top 99.6% and 99.6% (release 1.3's RTL), cpm_channel 99.5% and 99.5% | run 016 |
+| mutants caught | 26 of 30, 14 of 20 in control | cpm_top 26 and 18 (release 1.3's RTL and testbench), cpm_channel 28 and 19 | run 016 |
 
-Own scripts on run 013's final databases, all passed: the strict antenna reading of the
-partition alone and of the top with the partitions merged, the floorplan check of both
-levels, scan shift of all 20 chains (11,718 flops of the top's netlist with the
-partitions, 2,187 of the partition's), the power-cycle simulation of both netlists (33
-checks) with its failing cases, flat timing over both levels in all three modes at the
-slow and fast corners, clock insertion and skew at three corners, the latency measurement,
-the UPF check and the four-state reset simulation (19 checks). The bad inputs of the strict
+Own scripts on run 016's final databases and netlists, in the same command, passed: the
+strict antenna reading of the partition alone and of the top with the partitions merged,
+the floorplan check of both levels, scan shift of all 20 chains (11,720 flops of the top's
+netlist with the partitions, 2,187 of the partition's), the power-cycle simulation (33
+checks) with its failing cases, flat timing over both levels in all three modes at the slow
+and fast corners, clock insertion and skew at three corners, the latency measurement, the
+UPF check, the four-state reset simulation (19 checks) and the clock and reset simulation
+(354 checks) on the repaired RTL and the routed netlist, and the reset slew script over the
+three reset trees. The playback reset simulation failed in that command and passed on the
+same build with the mended harness of commit 39bd56b (above). The bad inputs of the strict
 antenna reading (release 1.0's partition), scan, power-cycle, flat timing, clock insertion,
-latency and UPF checks failed in the same run; those of the floorplan check and the reset
-simulation fail in CI.
+latency, UPF, reset slew and playback reset checks failed in the same run; those of the
+floorplan check, the reset simulation and the playback reset harness fail in CI.
 
 ## Open items
 
-Release 1.3's second ECO attempt (run 015, with the playback stage's input on a leaf of
-`rst_clk_n`'s tree), its sign-off at both levels in func, standby and shift and the own
-scripts on its database and netlist have not finished. On the first attempt the reset slew
-script failed on `rst_clk_n`'s root driver (0.520 ns against 0.3 ns), and the playback reset
-simulation of the routed netlist failed: with the SDF's delays the control port answered no
-access, so no playback access was issued and its strobe checks showed nothing. Its host
-now runs on the clocks' mean arrival at their registers; that has passed on a synthesized
-netlist with a 3.7 ns clock delay, not yet on the routed one.
-
-One `make signoff` from a fresh clone with an empty build folder has not yet run for
-release 1.3, and `signoff run --release` has not run on such a build. Release 1.3 is
-therefore not signed off, and no commit is named as its release. On this machine the whole
-chain from release 1.0 to 1.3 and its sign-off is estimated at about five hours from the
-stage times of runs 013 to 015, not measured.
+Release 1.3's one `make signoff` (run 016, at commit 31be40c) ended with status 2, since
+its playback reset simulation failed for the harness fault described above; the mended
+harness passed on the same build in a call of its own at commit 39bd56b. The whole command
+has not been run again at that commit. The playback reset simulation runs at the slow
+corner only.
 
 Release 1.2's sign-off stays open on two of its ECO's own goals (signoff/pending, run 014),
 each after its first attempt:
