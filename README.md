@@ -40,8 +40,8 @@ registers (3.4 ns at the slow corner, almost half a period), so it lost its hand
 Commits c62c5bf and 39bd56b run the host on those arrivals; they change tests and no input
 of the layout, and `make test-playback-reset` at commit 39bd56b on the same build, which
 rebuilt nothing, passed (1,008 checks) while release 1.2's RTL failed as it must. The
-whole command has not been run again at commit 39bd56b. Release 1.3 is the commit
-that records run 016; against commit 39bd56b it changes only documents and records, and
+whole command has not been run again at commit 39bd56b. Release 1.3 is commit e01e7be,
+which records run 016; against commit 39bd56b it changes only documents and records, and
 the layout is that of commit 31be40c's build.
 
 **Release 1.2, built and not signed off.** Release 1.2 (commit 379972b, run 014) is a
