@@ -37,8 +37,8 @@ passed) (run 016, runs/016-release-1-3.rst). Every own script passed in that com
 one: the playback reset simulation, whose host sampled and drove on the clk port's edges
 while the port constraints time the control port against the clocks' mean arrival at the
 registers (3.4 ns at the slow corner, almost half a period), so it lost its handshakes.
-Commits c62c5bf and 39bd56b run the host on those arrivals; they change tests and no input
-of the layout, and `make test-playback-reset` at commit 39bd56b on the same build, which
+Commits c62c5bf and 39bd56b run the host on those arrivals; they change the harness, its
+test cases and the Makefile's test targets, and no input of the layout, and `make test-playback-reset` at commit 39bd56b on the same build, which
 rebuilt nothing, passed (1,008 checks) while release 1.2's RTL failed as it must. The
 whole command has not been run again at commit 39bd56b. Release 1.3 is commit e01e7be,
 which records run 016; against commit 39bd56b it changes only documents and records, and
