@@ -184,8 +184,12 @@ Not checked
 
 * The command at commit 31be40c did not end with status 0: its playback reset simulation
   failed for the harness fault above. The mended harness ran on the same build as a
-  separate call at commit 39bd56b; the whole command has not been run again at that
-  commit, though none of the layout's inputs differ.
+  separate call at commit 39bd56b, and ``make signoff-scripts-1.3``, every own script
+  that follows the sign-off, ran again on the build at commit eb8777e (the records of this
+  run) and ended with status 0 in 17 min 15 s: the same results as above, the playback
+  reset simulation passing (1,008 checks) and its release 1.2 case failing as it must.
+  The whole command has not been run again at such a commit, though none of the layout's
+  inputs differ.
 * The 11 ps that the worst setup path lost against release 1.2 in run 015 was not traced;
   it reads +0.155 ns here, 8 ps under release 1.2's +0.163 ns.
 * The playback reset simulation runs at the slow corner only, and Icarus reads no timing

@@ -39,8 +39,10 @@ while the port constraints time the control port against the clocks' mean arriva
 registers (3.4 ns at the slow corner, almost half a period), so it lost its handshakes.
 Commits c62c5bf and 39bd56b run the host on those arrivals; they change the harness, its
 test cases and the Makefile's test targets, and no input of the layout, and `make test-playback-reset` at commit 39bd56b on the same build, which
-rebuilt nothing, passed (1,008 checks) while release 1.2's RTL failed as it must. The
-whole command has not been run again at commit 39bd56b. Release 1.3 is commit e01e7be,
+rebuilt nothing, passed (1,008 checks) while release 1.2's RTL failed as it must. All the
+own scripts of `make signoff` that follow the sign-off (`make signoff-scripts-1.3`) then
+ran again on that build at commit eb8777e and passed, with status 0 (17 min). The whole
+command has not been run again at a commit with the mended harness. Release 1.3 is commit e01e7be,
 which records run 016; against commit 39bd56b it changes only documents and records, and
 the layout is that of commit 31be40c's build.
 
@@ -134,8 +136,9 @@ floorplan check, the reset simulation and the playback reset harness fail in CI.
 
 Release 1.3's one `make signoff` (run 016, at commit 31be40c) ended with status 2, since
 its playback reset simulation failed for the harness fault described above; the mended
-harness passed on the same build in a call of its own at commit 39bd56b. The whole command
-has not been run again at that commit. The playback reset simulation runs at the slow
+harness passed on the same build in a call of its own at commit 39bd56b, and so did every
+own script after the sign-off at commit eb8777e. The whole command, about four hours, has
+not been run again at a commit with the mended harness. The playback reset simulation runs at the slow
 corner only.
 
 Release 1.2's sign-off stays open on two of its ECO's own goals (signoff/pending, run 014),
